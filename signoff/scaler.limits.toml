@@ -1,0 +1,83 @@
+# Scaler block: limits from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size ceiling: twice the 110,000-cell estimate
+cells = 220000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.0
+
+# clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = ["clk", "hclk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.24]
+
+# GRAM port, north edge
+[[timing.port]]
+name = ["gram_*"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+# source-driver bus and timing controller, south edge
+[[timing.port]]
+name = ["sd_*", "tcon_*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# host stream, west edge
+[[timing.port]]
+name = ["host_*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# AHB-Lite slave, west edge
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hresp", "hrdata", "hresetn"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# 500 Mpixel/s from the sustained workload's FIGURE pixels_per_cycle
+[[goal]]
+figure = "throughput_mpixel_s"
+value = "bench_pixels_per_cycle * 1000 / period_ns"
+min = 500
