@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed by reading only, against the Statement of Work, before
+design work started. A second reading of the plan added cases S1 to S5. Each
+row gives the failing case, its severity, the fix and the test or run that
+covers it. Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Beat 0 needs words 0 and 1 of one single-port SRAM in one cycle, and
+       the last beat asked for a word beyond the line.
+     - high
+     - Word 0 of each window row is read between lines and held in the
+       window. The read address waits at word 1. Columns outside the row are
+       clamped in the window and never read. Latency is counted at the ports.
+     - Exact latency on every line of every run. First and last beats against
+       the model in ``+test=edges``.
+   * - R2
+     - Thirteen thin stages cannot meet the 1.2 ns spread of stage slack.
+     - high
+     - Eight stages from the capture flops to the source-driver flops (window
+       register, six lane stages, merge), each carrying 4 to 5 ns of logic at
+       the slow corner. The frozen latency is 10 cycles.
+     - Stage-slack table of the lane pipeline, first from placed timing, then
+       from the routed database (runs/).
+   * - R3
+     - Native windows that meet inside a beat need two GRAM words in one slot,
+       and the fill falls behind.
+     - high
+     - Native windows start and end on a beat (the two low bits of their X
+       edges are read as zero), so a beat needs at most one native word.
+     - ``+test=native16``: sixteen native windows side by side and
+       overlapping at 347-cycle lines, a band and the scaled lines below it,
+       with no underrun.
+   * - R4
+     - Half-pixel sampling needs five rows for one line pair.
+     - medium
+     - Co-sited sampling, so lines 2j and 2j+1 use rows j-1 to j+2. The
+       specification gives the tap table of every direction and phase.
+     - ``+test=ramps``: vertical and diagonal ramps and one-pixel lines
+       against the model.
+   * - R5
+     - The first line pair after reset or frame start finds empty buffers.
+     - medium
+     - The role map restarts at frame start, rows 0 to 2 are fetched before
+       the first line, and frame start leads the first line start by at least
+       700 cycles.
+     - ``+test=frame_start``: from reset with exactly 700 cycles to the first
+       line start.
+   * - R6
+     - ``hresetn`` during a pending commit can hand the display a half-cleared
+       set.
+     - high
+     - The staged set changes only while the request and the synchronized
+       acknowledge are both low, and is held for four ``hclk`` edges of a
+       reset (S2).
+     - ``+test=hreset_commit``: ``hresetn`` in each phase of a commit.
+   * - R7
+     - Ports could take transfers at the reset edges, and a synchronizer on
+       ``hresetn`` would lose a first-cycle write.
+     - medium
+     - ``rst_n`` is synchronized in both directions, so port enables fall with
+       their logic. The AHB slave uses ``hresetn`` directly.
+     - ``+test=resets``: each reset alone in mid-traffic and together, with an
+       access in the first cycle after each.
+   * - R8
+     - Two lanes would miss the throughput target.
+     - medium
+     - Four lanes, fixed (S3).
+     - The first synthesis cell count (runs/) and ``FIGURE pixels_per_cycle``
+       of ``+test=workload``.
+   * - R9
+     - The SRAM data-input hold needs more than a 0.5 ns early clock.
+     - medium
+     - The SRAM clock pins are fed about 1 ns ahead of the flops around them.
+     - Hold at both corners on the SRAM pins in the routed timing, and the
+       count of hold buffers on the fill path (runs/).
+   * - S1
+     - The host formatter had no rule for where native pixels go, so native
+       content could overwrite the low-resolution plane or arrive too late.
+     - high
+     - Each ``WINDOW`` command carries its own base and stride, independent of
+       the region table, so native stores can be loaded before their region
+       is committed.
+     - ``+test=host``: writes to a native store and to the low-resolution
+       plane, then scan-out of both.
+   * - S2
+     - ``hresetn`` during a pending commit let the staged set take its reset
+       values while the ``clk`` side could still copy it.
+     - high
+     - The staged set is held for four ``hclk`` edges of the reset with the
+       acknowledge synchronizer running, then waits for the acknowledge to be
+       low. The minimum ``hresetn`` length is 8 ``hclk`` cycles.
+     - ``+test=hreset_commit``.
+   * - S3
+     - The rule for choosing ``LANES`` could pick two lanes and miss 500
+       Mpixel/s.
+     - medium
+     - Four lanes, not a parameter.
+     - First synthesis cell count, ``FIGURE pixels_per_cycle``.
+   * - S4
+     - The GRAM read latency could be read as two or three cycles.
+     - high
+     - The specification numbers the edges: address at n, array capture at
+       n + 1, our capture at n + 2. The integration notes ask the array's
+       owner to confirm it.
+     - The testbench's GRAM model follows the edge table, and every run checks
+       native and low-resolution data against the model.
+   * - S5
+     - Packing of host beats at the end of a window row was undefined.
+     - medium
+     - Beats run on across rows, and pixels past the window's last wrap to its
+       first.
+     - ``+test=host``: widths 1, 2, 3, 5 and 6 at every column alignment.
