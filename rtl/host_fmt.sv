@@ -65,8 +65,11 @@ module host_fmt (
     .gclk(head_gclk)
   );
 
-  always_ff @(posedge head_gclk) begin
-    if (skid_valid) begin
+  always_ff @(posedge head_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_cmd <= 2'd0;
+      head_data <= 120'd0;
+    end else if (skid_valid) begin
       head_cmd <= skid_cmd;
       head_data <= skid_data;
     end else begin
@@ -82,9 +85,14 @@ module host_fmt (
     .gclk(skid_gclk)
   );
 
-  always_ff @(posedge skid_gclk) begin
-    skid_cmd <= host_cmd;
-    skid_data <= host_data;
+  always_ff @(posedge skid_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_cmd <= 2'd0;
+      skid_data <= 120'd0;
+    end else begin
+      skid_cmd <= host_cmd;
+      skid_data <= host_data;
+    end
   end
 
   // write window
@@ -234,10 +242,16 @@ module host_fmt (
     .gclk(write_gclk)
   );
 
-  always_ff @(posedge write_gclk) begin
-    wr_addr <= page_base + {9'd0, col[10:2]};
-    wr_mask <= mask;
-    write_pixel <= lane_pixel;
+  always_ff @(posedge write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr <= 18'd0;
+      wr_mask <= 4'd0;
+      write_pixel <= '0;
+    end else begin
+      wr_addr <= page_base + {9'd0, col[10:2]};
+      wr_mask <= mask;
+      write_pixel <= lane_pixel;
+    end
   end
 
   assign wr_data = {4'd0, write_pixel[3], write_pixel[2], 4'd0, write_pixel[1], write_pixel[0]};
