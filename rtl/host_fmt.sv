@@ -162,12 +162,12 @@ module host_fmt (
   assign row_done = row_ends_here & (last_lane[1:0] == col_end[1:0]);
   assign beat_done = ({1'b0, pixel_index} + count) == 3'd4;
   assign rotate = pixel_index - first_lane;
+  assign mask = (4'b1111 << first_lane) & (4'b1111 >> (2'd3 - last_lane[1:0]));
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [1:0] source;
 
     assign source = 2'(lane) + rotate;
-    assign mask[lane] = (3'(lane) >= {1'b0, first_lane}) & (3'(lane) <= last_lane);
     assign lane_pixel[lane] = head_data[30 * source +: 30];
   end
 
