@@ -1,0 +1,352 @@
+// Edge-directed interpolation lane
+//
+// Every beat the lane turns its 4 x 4 window into one output pixel of phase
+// PHASE_A + 2 * in_b. We sum luma differences along the four directions, take
+// the two flattest, filter the window along each with its coefficient set and
+// blend the two results by how clearly the first direction wins. The work runs
+// through six gated register stages, and the final blend sum is left to the
+// output merge, which registers it.
+module lane
+  import scaler_pkg::*;
+#(
+  parameter int PHASE_A = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic in_valid,
+  input  logic in_b,
+  input  logic [3:0][3:0][29:0] in_pix,
+  input  logic [COEF_SETS-1:0][31:0] coef,
+  input  logic [3:0] edge_shift,
+  output logic [29:0] out_pix
+);
+
+  // Only ten window pixels can ever be a tap of this lane's two phases, so we
+  // carry those and not the whole window.
+  localparam int KEPT = 10;
+  localparam logic PHASE_BIT = PHASE_A[0];
+
+  function automatic int kept_position(int slot);
+    int even_lane [KEPT] = '{0, 1, 4, 5, 6, 7, 9, 10, 13, 15};
+    int odd_lane [KEPT] = '{0, 3, 4, 5, 6, 7, 9, 10, 12, 15};
+    return (PHASE_A == 0) ? even_lane[slot] : odd_lane[slot];
+  endfunction
+
+  // Window position (4 * r + c) of each tap.
+  function automatic int tap_position(int phase, int direction, int tap);
+    int row [4] = '{4, 5, 6, 7};
+    int rising [4] = '{12, 9, 6, 3};
+    int column [4] = '{1, 5, 9, 13};
+    int falling [4] = '{0, 5, 10, 15};
+    int block [4] = '{5, 6, 9, 10};
+    case (direction)
+      0: return (phase < 2) ? row[tap] : block[tap];
+      1: return (phase == 3) ? rising[tap] : block[tap];
+      2: return (phase == 0 || phase == 2) ? column[tap] : block[tap];
+      default: return (phase == 0 || phase == 3) ? falling[tap] : block[tap];
+    endcase
+  endfunction
+
+  function automatic int tap_slot(int parity, int direction, int tap);
+    int position;
+    int found;
+    position = tap_position(PHASE_A + 2 * parity, direction, tap);
+    found = 0;
+    for (int slot = 0; slot < KEPT; slot++) begin
+      if (kept_position(slot) == position) begin
+        found = slot;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [9:0] luma_of(logic [29:0] pixel);
+    logic [11:0] sum;
+    sum = {2'b0, pixel[29:20]} + {1'b0, pixel[19:10], 1'b0} + {2'b0, pixel[9:0]};
+    return sum[11:2];
+  endfunction
+
+  function automatic logic [9:0] distance(logic [9:0] x, logic [9:0] y);
+    return (x > y) ? x - y : y - x;
+  endfunction
+
+  function automatic logic [9:0] clamp_level(logic signed [13:0] level);
+    if (level < 0) begin
+      return 10'd0;
+    end else if (level > 14'sd1023) begin
+      return 10'd1023;
+    end else begin
+      return level[9:0];
+    end
+  endfunction
+
+  // stage valids and clock gates
+  logic [5:1] stage_valid;
+  logic [6:1] stage_clk;
+  logic [6:1] stage_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[4:1], in_valid};
+    end
+  end
+
+  assign stage_enable = {stage_valid, in_valid};
+
+  for (genvar stage = 1; stage <= 6; stage++) begin : g_gate
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_enable[stage]),
+      .scan_en(scan_en),
+      .gclk(stage_clk[stage])
+    );
+  end
+
+  // stage 1: luma and neighbour differences
+  logic [9:0] luma [4][4];
+  logic [29:0] in_kept [KEPT];
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        luma[r][c] = luma_of(in_pix[r][c]);
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < KEPT; slot++) begin : g_keep
+    localparam int POSITION = kept_position(slot);
+    assign in_kept[slot] = in_pix[POSITION / 4][POSITION % 4];
+  end
+
+  logic [9:0] s1_horizontal [4][3];
+  logic [9:0] s1_rising [3][3];
+  logic [9:0] s1_vertical [3][4];
+  logic [9:0] s1_falling [3][3];
+  logic [29:0] s1_kept [KEPT];
+  logic s1_b;
+
+  always_ff @(posedge stage_clk[1]) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        s1_horizontal[r][c] <= distance(luma[r][c + 1], luma[r][c]);
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        s1_rising[r][c] <= distance(luma[r + 1][c], luma[r][c + 1]);
+        s1_falling[r][c] <= distance(luma[r + 1][c + 1], luma[r][c]);
+      end
+      for (int c = 0; c < 4; c++) begin
+        s1_vertical[r][c] <= distance(luma[r + 1][c], luma[r][c]);
+      end
+    end
+    s1_kept <= in_kept;
+    s1_b <= in_b;
+  end
+
+  // stage 2: gradients
+  logic [13:0] horizontal_sum;
+  logic [13:0] rising_sum;
+  logic [13:0] vertical_sum;
+  logic [13:0] falling_sum;
+
+  always_comb begin
+    horizontal_sum = '0;
+    rising_sum = '0;
+    vertical_sum = '0;
+    falling_sum = '0;
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        horizontal_sum += 14'(s1_horizontal[r][c]);
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        rising_sum += 14'(s1_rising[r][c]);
+        falling_sum += 14'(s1_falling[r][c]);
+      end
+      for (int c = 0; c < 4; c++) begin
+        vertical_sum += 14'(s1_vertical[r][c]);
+      end
+    end
+  end
+
+  logic [15:0] s2_gradient [4];
+  logic [29:0] s2_kept [KEPT];
+  logic s2_b;
+
+  always_ff @(posedge stage_clk[2]) begin
+    s2_gradient[0] <= 16'(3 * horizontal_sum);
+    s2_gradient[1] <= {rising_sum, 2'b00};
+    s2_gradient[2] <= 16'(3 * vertical_sum);
+    s2_gradient[3] <= {falling_sum, 2'b00};
+    s2_kept <= s1_kept;
+    s2_b <= s1_b;
+  end
+
+  // stage 3: direction choice
+  // We take every ordered difference of two gradients at once. Its sign
+  // compares the pair, and one of them is the spread between the two winners.
+  logic [16:0] gap [4][4];
+  logic [3:0] is_first;
+  logic [3:0] is_second;
+  logic [1:0] first_direction;
+  logic [1:0] second_direction;
+  logic [15:0] spread;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        gap[i][j] = {1'b0, s2_gradient[i]} - {1'b0, s2_gradient[j]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      int losses;
+      losses = 0;
+      for (int j = 0; j < 4; j++) begin
+        // j wins over i when lower, or when equal with the lower index
+        if (j < i && !gap[i][j][16]) begin
+          losses++;
+        end
+        if (j > i && gap[j][i][16]) begin
+          losses++;
+        end
+      end
+      is_first[i] = (losses == 0);
+      is_second[i] = (losses == 1);
+    end
+  end
+
+  always_comb begin
+    first_direction = '0;
+    second_direction = '0;
+    spread = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (is_first[i]) begin
+        first_direction = 2'(i);
+      end
+      if (is_second[i]) begin
+        second_direction = 2'(i);
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (i != j && is_second[i] && is_first[j]) begin
+          spread |= gap[i][j][15:0];
+        end
+      end
+    end
+  end
+
+  logic [1:0] s3_first;
+  logic [1:0] s3_second;
+  logic [15:0] s3_spread;
+  logic [29:0] s3_kept [KEPT];
+  logic s3_b;
+
+  always_ff @(posedge stage_clk[3]) begin
+    s3_first <= first_direction;
+    s3_second <= second_direction;
+    s3_spread <= spread;
+    s3_kept <= s2_kept;
+    s3_b <= s2_b;
+  end
+
+  // stage 4: weight, taps and coefficients
+  logic [15:0] shifted_spread;
+  logic [6:0] weight;
+  logic [29:0] tap_choice [8][4];
+
+  assign shifted_spread = s3_spread >> edge_shift;
+  assign weight = (shifted_spread >= 16'd32) ? 7'd64 : 7'(shifted_spread + 16'd32);
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+    for (genvar direction = 0; direction < 4; direction++) begin : g_direction
+      for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+        assign tap_choice[4 * parity + direction][tap] = s3_kept[tap_slot(parity, direction, tap)];
+      end
+    end
+  end
+
+  logic [6:0] s4_weight;
+  logic [3:0][29:0] s4_first_tap;
+  logic [3:0][29:0] s4_second_tap;
+  logic [3:0][7:0] s4_first_coef;
+  logic [3:0][7:0] s4_second_coef;
+
+  always_ff @(posedge stage_clk[4]) begin
+    s4_weight <= weight;
+    for (int tap = 0; tap < 4; tap++) begin
+      s4_first_tap[tap] <= tap_choice[{s3_b, s3_first}][tap];
+      s4_second_tap[tap] <= tap_choice[{s3_b, s3_second}][tap];
+    end
+    s4_first_coef <= coef[{s3_first, s3_b, PHASE_BIT}];
+    s4_second_coef <= coef[{s3_second, s3_b, PHASE_BIT}];
+  end
+
+  // stage 5: filter sums
+  // The rounding constant joins the sum, so we register the level already
+  // shifted down and only the clamp is left for the next stage.
+  logic signed [19:0] first_sum [3];
+  logic signed [19:0] second_sum [3];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      first_sum[channel] = 20'sd32;
+      second_sum[channel] = 20'sd32;
+      for (int tap = 0; tap < 4; tap++) begin
+        first_sum[channel] += $signed(s4_first_coef[tap]) * $signed({1'b0, s4_first_tap[tap][10 * channel +: 10]});
+        second_sum[channel] += $signed(s4_second_coef[tap]) * $signed({1'b0, s4_second_tap[tap][10 * channel +: 10]});
+      end
+    end
+  end
+
+  logic [6:0] s5_weight;
+  logic signed [13:0] s5_first_level [3];
+  logic signed [13:0] s5_second_level [3];
+
+  always_ff @(posedge stage_clk[5]) begin
+    s5_weight <= s4_weight;
+    for (int channel = 0; channel < 3; channel++) begin
+      s5_first_level[channel] <= first_sum[channel][19:6];
+      s5_second_level[channel] <= second_sum[channel][19:6];
+    end
+  end
+
+  // stage 6: clamp and blend products
+  logic [6:0] other_weight;
+  logic [15:0] first_part [3];
+  logic [15:0] second_part [3];
+
+  assign other_weight = 7'd64 - s5_weight;
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      first_part[channel] = s5_weight * clamp_level(s5_first_level[channel]);
+      second_part[channel] = other_weight * clamp_level(s5_second_level[channel]);
+    end
+  end
+
+  logic [15:0] s6_first_part [3];
+  logic [15:0] s6_second_part [3];
+
+  always_ff @(posedge stage_clk[6]) begin
+    s6_first_part <= first_part;
+    s6_second_part <= second_part;
+  end
+
+  // blend sum
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      logic [16:0] blend;
+      blend = 17'(s6_first_part[channel]) + 17'(s6_second_part[channel]) + 17'd32;
+      out_pix[10 * channel +: 10] = blend[15:6];
+    end
+  end
+
+endmodule
