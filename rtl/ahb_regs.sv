@@ -3,7 +3,7 @@
 // Holds the staged register set and the commit request on hclk. Transfers are
 // decoded in the address phase, where a bad size or alignment, or a staged
 // write that would land while a commit is pending, turns into a two-cycle
-// ERROR response; writes take hwdata at the end of the data phase and reads
+// ERROR response. Writes take hwdata at the end of the data phase, and reads
 // return a registered value in it. After hresetn has been low for four hclk
 // edges and the synchronized acknowledge is low, the staged set loads its
 // reset values, so the clk domain never copies a set that is changing.
@@ -101,7 +101,9 @@ module ahb_regs
   // reset load
   // These flops count hclk edges inside hresetn, so hresetn must not clear
   // them. Four low samples mean the clk domain has long since seen the
-  // request fall and can no longer start a copy.
+  // request fall and can no longer start a copy. The enable also takes the
+  // hresetn level, so the load stops at the release edge, while an assertion
+  // cannot glitch it because the history is not yet all low then.
   logic [3:0] reset_history;
   logic reset_load;
 
