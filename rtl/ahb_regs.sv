@@ -41,14 +41,6 @@ module ahb_regs
   localparam int WORD_COEF = 16;
   localparam int WORD_REGION = 64;
 
-  // reset coefficient sets, C0 in the low byte
-  localparam logic [COEF_SETS-1:0][31:0] COEF_RESET = {
-    32'hFC2424FC, 32'h00200020, 32'h00002020, 32'h00004000,
-    32'h10101010, 32'hFC2424FC, 32'h00002020, 32'h00004000,
-    32'hFC2424FC, 32'h00200020, 32'h00002020, 32'h00000040,
-    32'h10101010, 32'h00200020, 32'hFC2424FC, 32'h00004000
-  };
-
   function automatic logic is_staged(logic [9:0] word);
     logic low_block;
     low_block = (word[6:4] == 3'd0) & ((word[3:0] == 4'd0) | ((word[3:0] >= 4'd3) & (word[3:0] <= 4'd6)));

@@ -19,13 +19,6 @@ module cfg_sync
   output config_t active_cfg
 );
 
-  localparam logic [COEF_SETS-1:0][31:0] COEF_RESET = {
-    32'hFC2424FC, 32'h00200020, 32'h00002020, 32'h00004000,
-    32'h10101010, 32'hFC2424FC, 32'h00002020, 32'h00004000,
-    32'hFC2424FC, 32'h00200020, 32'h00002020, 32'h00000040,
-    32'h10101010, 32'h00200020, 32'hFC2424FC, 32'h00004000
-  };
-
   localparam int COEF_GROUPS = 4;
   localparam int COEF_PER_GROUP = COEF_SETS / COEF_GROUPS;
   localparam int REGION_GROUPS = 4;

@@ -1,10 +1,16 @@
 // Shared types of the scaler
 package scaler_pkg;
 
-  localparam int PIXEL_BITS = 30;
   localparam int REGIONS = 16;
   localparam int COEF_SETS = 16;
-  localparam int LATENCY = 10;
+
+  // reset coefficient sets, C0 in the low byte, set 4 * direction + phase
+  localparam logic [COEF_SETS-1:0][31:0] COEF_RESET = {
+    32'hFC2424FC, 32'h00200020, 32'h00002020, 32'h00004000,
+    32'h10101010, 32'hFC2424FC, 32'h00002020, 32'h00004000,
+    32'hFC2424FC, 32'h00200020, 32'h00002020, 32'h00000040,
+    32'h10101010, 32'h00200020, 32'hFC2424FC, 32'h00004000
+  };
 
   typedef struct packed {
     logic [10:0] x_start;
