@@ -156,13 +156,14 @@ module scaler
   logic line_go;
   logic frame_go;
   logic [11:0] line_y;
-  logic fill_valid;
-  logic [2:0] fill_buf;
-  logic [8:0] fill_addr;
-  logic [63:0] fill_data;
-  logic [11:0] rows_done;
+  logic [1:0] fill_valid;
+  logic [1:0][2:0] fill_buf;
+  logic [1:0][8:0] fill_addr;
+  logic [1:0][59:0] fill_data;
+  logic [1:0] fill_last;
   logic [5:0] lb_men;
   logic [5:0] lb_wen;
+  logic [5:0] lb_ren;
   logic [5:0][8:0] lb_addr;
   logic [5:0][63:0] lb_wdata;
   logic [5:0][63:0] lb_rdata;
@@ -192,12 +193,13 @@ module scaler
     .fill_buf(fill_buf),
     .fill_addr(fill_addr),
     .fill_data(fill_data),
-    .rows_done(rows_done),
+    .fill_last(fill_last),
     .commit_applied(commit_applied),
     .underrun(status_underrun),
     .scanning(status_scanning),
     .lb_men(lb_men),
     .lb_wen(lb_wen),
+    .lb_ren(lb_ren),
     .lb_addr(lb_addr),
     .lb_wdata(lb_wdata),
     .win_preload(win_preload),
@@ -223,19 +225,19 @@ module scaler
     .fill_buf(fill_buf),
     .fill_addr(fill_addr),
     .fill_data(fill_data),
-    .rows_done(rows_done),
+    .fill_last(fill_last),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
     .nat_sel(nat_sel),
     .nat_pix(nat_pix)
   );
 
-  lbuf u_lb0 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[0]), .wen(lb_wen[0]), .addr(lb_addr[0]), .wdata(lb_wdata[0]), .rdata(lb_rdata[0]));
-  lbuf u_lb1 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[1]), .wen(lb_wen[1]), .addr(lb_addr[1]), .wdata(lb_wdata[1]), .rdata(lb_rdata[1]));
-  lbuf u_lb2 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[2]), .wen(lb_wen[2]), .addr(lb_addr[2]), .wdata(lb_wdata[2]), .rdata(lb_rdata[2]));
-  lbuf u_lb3 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[3]), .wen(lb_wen[3]), .addr(lb_addr[3]), .wdata(lb_wdata[3]), .rdata(lb_rdata[3]));
-  lbuf u_lb4 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[4]), .wen(lb_wen[4]), .addr(lb_addr[4]), .wdata(lb_wdata[4]), .rdata(lb_rdata[4]));
-  lbuf u_lb5 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[5]), .wen(lb_wen[5]), .addr(lb_addr[5]), .wdata(lb_wdata[5]), .rdata(lb_rdata[5]));
+  lbuf u_lb0 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[0]), .wen(lb_wen[0]), .ren(lb_ren[0]), .addr(lb_addr[0]), .wdata(lb_wdata[0]), .rdata(lb_rdata[0]));
+  lbuf u_lb1 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[1]), .wen(lb_wen[1]), .ren(lb_ren[1]), .addr(lb_addr[1]), .wdata(lb_wdata[1]), .rdata(lb_rdata[1]));
+  lbuf u_lb2 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[2]), .wen(lb_wen[2]), .ren(lb_ren[2]), .addr(lb_addr[2]), .wdata(lb_wdata[2]), .rdata(lb_rdata[2]));
+  lbuf u_lb3 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[3]), .wen(lb_wen[3]), .ren(lb_ren[3]), .addr(lb_addr[3]), .wdata(lb_wdata[3]), .rdata(lb_rdata[3]));
+  lbuf u_lb4 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[4]), .wen(lb_wen[4]), .ren(lb_ren[4]), .addr(lb_addr[4]), .wdata(lb_wdata[4]), .rdata(lb_rdata[4]));
+  lbuf u_lb5 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[5]), .wen(lb_wen[5]), .ren(lb_ren[5]), .addr(lb_addr[5]), .wdata(lb_wdata[5]), .rdata(lb_rdata[5]));
 
   // window and lanes
   logic win_valid;
