@@ -1,0 +1,40 @@
+# Tool commands for synthesis and equivalence
+
+# kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# design
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/scaler_func.sdc
+SYNTH_DIR := $(BUILD_DIR)/synth
+
+# synthesis
+$(SYNTH_DIR)/scaler.v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/reports/summary.txt
+
+# equivalence
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real build folder
+# with the reference, the netlist copy and the stages one level below.
+EQCHECK_DIR = $(realpath $(SYNTH_DIR))
+
+$(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove_ports.py
+	rm -rf $@ $(SYNTH_DIR)/golden $(SYNTH_DIR)/netlist
+	mkdir -p $(SYNTH_DIR)/golden $(SYNTH_DIR)/netlist
+	gatesyn ref --top scaler --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads 3 --all-boxes --remove-port scan_out \
+	    --findings $(SYNTH_DIR)/golden/findings.txt -o $(SYNTH_DIR)/golden/scaler.v $(RTL_FILES) \
+	    > $(SYNTH_DIR)/golden/ref.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/golden/ref.log; exit 1; }
+	python3 tools/remove_ports.py --top scaler --port scan_out $(SYNTH_DIR)/scaler.v $(SYNTH_DIR)/netlist/scaler.v
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(SYNTH_DIR)/eqcheck.yaml
+	cd $(EQCHECK_DIR) && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
+	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
+	grep -E 'Verdict' $(SYNTH_DIR)/eqcheck.out
