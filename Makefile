@@ -9,6 +9,5 @@ BUILD_DIR := build
 
 include tools/tools.mk
 
-.PHONY: synth eqcheck
+.PHONY: synth
 synth: $(SYNTH_DIR)/scaler.v
-eqcheck: $(SYNTH_DIR)/eqcheck.json
