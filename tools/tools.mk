@@ -27,6 +27,9 @@ $(SYNTH_DIR)/scaler.v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
 # with the reference, the netlist copy and the stages one level below.
 EQCHECK_DIR = $(realpath $(SYNTH_DIR))
 
+.PHONY: eqcheck
+eqcheck: $(SYNTH_DIR)/eqcheck.json
+
 $(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove_ports.py
 	rm -rf $@ $(SYNTH_DIR)/golden $(SYNTH_DIR)/netlist
 	mkdir -p $(SYNTH_DIR)/golden $(SYNTH_DIR)/netlist
