@@ -175,15 +175,20 @@ module lane
     end
   end
 
-  logic [15:0] s2_gradient [4];
+  // The diagonal gradients are four times their sums, so we register the sums
+  // and append the zeros in the next stage.
+  logic [15:0] s2_horizontal;
+  logic [13:0] s2_rising;
+  logic [15:0] s2_vertical;
+  logic [13:0] s2_falling;
   logic [29:0] s2_kept [KEPT];
   logic s2_b;
 
   always_ff @(posedge stage_clk[2]) begin
-    s2_gradient[0] <= 16'(3 * horizontal_sum);
-    s2_gradient[1] <= {rising_sum, 2'b00};
-    s2_gradient[2] <= 16'(3 * vertical_sum);
-    s2_gradient[3] <= {falling_sum, 2'b00};
+    s2_horizontal <= 16'(3 * horizontal_sum);
+    s2_rising <= rising_sum;
+    s2_vertical <= 16'(3 * vertical_sum);
+    s2_falling <= falling_sum;
     s2_kept <= s1_kept;
     s2_b <= s1_b;
   end
@@ -191,6 +196,7 @@ module lane
   // stage 3: direction choice
   // We take every ordered difference of two gradients at once. Its sign
   // compares the pair, and one of them is the spread between the two winners.
+  logic [15:0] gradient [4];
   logic [16:0] gap [4][4];
   logic [3:0] is_first;
   logic [3:0] is_second;
@@ -198,10 +204,15 @@ module lane
   logic [1:0] second_direction;
   logic [15:0] spread;
 
+  assign gradient[0] = s2_horizontal;
+  assign gradient[1] = {s2_rising, 2'b00};
+  assign gradient[2] = s2_vertical;
+  assign gradient[3] = {s2_falling, 2'b00};
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        gap[i][j] = {1'b0, s2_gradient[i]} - {1'b0, s2_gradient[j]};
+        gap[i][j] = {1'b0, gradient[i]} - {1'b0, gradient[j]};
       end
     end
   end
@@ -257,13 +268,17 @@ module lane
     s3_b <= s2_b;
   end
 
-  // stage 4: weight, taps and coefficients
+  // stage 4: weight, taps and pair products
+  // The weight 32 + fraction, or 64 when saturated, is carried as the flag and
+  // the fraction, so that no register holds the complement of another.
   logic [15:0] shifted_spread;
-  logic [6:0] weight;
+  logic saturated;
+  logic [4:0] fraction;
   logic [29:0] tap_choice [8][4];
 
   assign shifted_spread = s3_spread >> edge_shift;
-  assign weight = (shifted_spread >= 16'd32) ? 7'd64 : 7'(shifted_spread + 16'd32);
+  assign saturated = shifted_spread[15:5] != '0;
+  assign fraction = saturated ? 5'd0 : shifted_spread[4:0];
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
     for (genvar direction = 0; direction < 4; direction++) begin : g_direction
@@ -273,79 +288,113 @@ module lane
     end
   end
 
-  logic [6:0] s4_weight;
-  logic [3:0][29:0] s4_first_tap;
-  logic [3:0][29:0] s4_second_tap;
-  logic [3:0][7:0] s4_first_coef;
-  logic [3:0][7:0] s4_second_coef;
+  logic [3:0][29:0] first_tap;
+  logic [3:0][29:0] second_tap;
+  logic [3:0][7:0] first_coef;
+  logic [3:0][7:0] second_coef;
 
-  always_ff @(posedge stage_clk[4]) begin
-    s4_weight <= weight;
+  always_comb begin
     for (int tap = 0; tap < 4; tap++) begin
-      s4_first_tap[tap] <= tap_choice[{s3_b, s3_first}][tap];
-      s4_second_tap[tap] <= tap_choice[{s3_b, s3_second}][tap];
+      first_tap[tap] = tap_choice[{s3_b, s3_first}][tap];
+      second_tap[tap] = tap_choice[{s3_b, s3_second}][tap];
     end
-    s4_first_coef <= coef[{s3_first, s3_b, PHASE_BIT}];
-    s4_second_coef <= coef[{s3_second, s3_b, PHASE_BIT}];
   end
 
-  // stage 5: filter sums
-  // The rounding constant joins the sum, so we register the level already
-  // shifted down and only the clamp is left for the next stage.
-  logic signed [19:0] first_sum [3];
-  logic signed [19:0] second_sum [3];
+  assign first_coef = coef[{s3_first, s3_b, PHASE_BIT}];
+  assign second_coef = coef[{s3_second, s3_b, PHASE_BIT}];
+
+  // Each filter sum is split into two pairs of taps, and the pairs are added in
+  // the next stage, which balances the two stages. The rounding constant rides
+  // in the first pair.
+  logic signed [18:0] first_pair [3][2];
+  logic signed [18:0] second_pair [3][2];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      first_sum[channel] = 20'sd32;
-      second_sum[channel] = 20'sd32;
-      for (int tap = 0; tap < 4; tap++) begin
-        first_sum[channel] += $signed(s4_first_coef[tap]) * $signed({1'b0, s4_first_tap[tap][10 * channel +: 10]});
-        second_sum[channel] += $signed(s4_second_coef[tap]) * $signed({1'b0, s4_second_tap[tap][10 * channel +: 10]});
+      for (int half = 0; half < 2; half++) begin
+        first_pair[channel][half] = (half == 0) ? 19'sd32 : 19'sd0;
+        second_pair[channel][half] = (half == 0) ? 19'sd32 : 19'sd0;
+        for (int tap = 2 * half; tap < 2 * half + 2; tap++) begin
+          first_pair[channel][half] += $signed(first_coef[tap]) * $signed({1'b0, first_tap[tap][10 * channel +: 10]});
+          second_pair[channel][half] += $signed(second_coef[tap]) * $signed({1'b0, second_tap[tap][10 * channel +: 10]});
+        end
       end
     end
   end
 
-  logic [6:0] s5_weight;
-  logic signed [13:0] s5_first_level [3];
-  logic signed [13:0] s5_second_level [3];
+  logic s4_saturated;
+  logic [4:0] s4_fraction;
+  logic signed [18:0] s4_first_pair [3][2];
+  logic signed [18:0] s4_second_pair [3][2];
 
-  always_ff @(posedge stage_clk[5]) begin
-    s5_weight <= s4_weight;
-    for (int channel = 0; channel < 3; channel++) begin
-      s5_first_level[channel] <= first_sum[channel][19:6];
-      s5_second_level[channel] <= second_sum[channel][19:6];
-    end
+  always_ff @(posedge stage_clk[4]) begin
+    s4_saturated <= saturated;
+    s4_fraction <= fraction;
+    s4_first_pair <= first_pair;
+    s4_second_pair <= second_pair;
   end
 
-  // stage 6: clamp and blend products
-  logic [6:0] other_weight;
-  logic [15:0] first_part [3];
-  logic [15:0] second_part [3];
-
-  assign other_weight = 7'd64 - s5_weight;
+  // stage 5: filter levels
+  // The blend is rewritten as F2 + w * (F1 - F2) / 64, which needs one product
+  // per channel. We take the difference here.
+  logic signed [19:0] first_sum [3];
+  logic signed [19:0] second_sum [3];
+  logic [9:0] first_level [3];
+  logic [9:0] second_level [3];
+  logic signed [10:0] level_gap [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      first_part[channel] = s5_weight * clamp_level(s5_first_level[channel]);
-      second_part[channel] = other_weight * clamp_level(s5_second_level[channel]);
+      first_sum[channel] = 20'(s4_first_pair[channel][0]) + 20'(s4_first_pair[channel][1]);
+      second_sum[channel] = 20'(s4_second_pair[channel][0]) + 20'(s4_second_pair[channel][1]);
+      first_level[channel] = clamp_level(first_sum[channel][19:6]);
+      second_level[channel] = clamp_level(second_sum[channel][19:6]);
+      level_gap[channel] = $signed({1'b0, first_level[channel]}) - $signed({1'b0, second_level[channel]});
     end
   end
 
-  logic [15:0] s6_first_part [3];
-  logic [15:0] s6_second_part [3];
+  logic s5_saturated;
+  logic [4:0] s5_fraction;
+  logic [9:0] s5_second_level [3];
+  logic signed [10:0] s5_level_gap [3];
+
+  always_ff @(posedge stage_clk[5]) begin
+    s5_saturated <= s4_saturated;
+    s5_fraction <= s4_fraction;
+    s5_second_level <= second_level;
+    s5_level_gap <= level_gap;
+  end
+
+  // stage 6: blend product
+  logic [6:0] weight;
+  logic signed [17:0] blend_part [3];
+
+  assign weight = {s5_saturated, !s5_saturated, s5_fraction};
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      blend_part[channel] = $signed({1'b0, weight}) * s5_level_gap[channel];
+    end
+  end
+
+  // The bits of the product below 32 cannot carry into the result, and those
+  // from 65536 up fall outside it, so we register bits 15 to 5 only.
+  logic [9:0] s6_second_level [3];
+  logic [10:0] s6_blend_part [3];
 
   always_ff @(posedge stage_clk[6]) begin
-    s6_first_part <= first_part;
-    s6_second_part <= second_part;
+    s6_second_level <= s5_second_level;
+    for (int channel = 0; channel < 3; channel++) begin
+      s6_blend_part[channel] <= blend_part[channel][15:5];
+    end
   end
 
   // blend sum
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic [16:0] blend;
-      blend = 17'(s6_first_part[channel]) + 17'(s6_second_part[channel]) + 17'd32;
-      out_pix[10 * channel +: 10] = blend[15:6];
+      logic [10:0] blend;
+      blend = {s6_second_level[channel], 1'b0} + s6_blend_part[channel] + 11'd1;
+      out_pix[10 * channel +: 10] = blend[10:1];
     end
   end
 
