@@ -31,7 +31,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=native16", "+test=directions", "+test=reset700", "+test=commit_reset", "+test=resets", "+test=ahb", "+test=host", "+test=random", "+test=tcon", "+test=slots"]
   },
   "spec": "doc/spec.rst",
   "model": "model/scaler_model.sv",
