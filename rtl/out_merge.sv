@@ -14,7 +14,6 @@ module out_merge (
 );
 
   logic [119:0] merged;
-  logic data_clk;
 
   // native or scaled pixel
   always_comb begin
@@ -29,30 +28,18 @@ module out_merge (
     end
   end
 
-  // The data is also clocked in the cycle after the last beat of a line, so
-  // that it returns to zero and then holds zero through the blanking.
-  clock_gate u_data_gate (
-    .clk(clk),
-    .enable(beat_valid | sd_valid),
-    .scan_en(scan_en),
-    .gclk(data_clk)
-  );
-
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sd_data <= '0;
-    end else begin
-      sd_data <= merged;
-    end
-  end
-
+  // The output flops all run on the free clock, so that they also take the
+  // reset at a clock edge. Gated data flops would keep a random start value in
+  // a two-state simulation that begins with the reset already low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sd_valid <= 1'b0;
       sd_line <= 1'b0;
+      sd_data <= '0;
     end else begin
       sd_valid <= beat_valid;
       sd_line <= beat_valid & beat_last;
+      sd_data <= merged;
     end
   end
 
