@@ -39,13 +39,23 @@ module fetch_sched
 );
 
   // geometry
+  // These follow the active set one cycle late, which is still ahead of the
+  // frame's first use.
   logic [8:0] last_beat;
   logic [7:0] last_fill_word;
   logic [10:0] row_count;
 
-  assign last_beat = cfg.width[10:2] - 9'd1;
-  assign last_fill_word = cfg.width[10:3] - 8'd1;
-  assign row_count = cfg.height[11:1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_beat <= '0;
+      last_fill_word <= '0;
+      row_count <= '0;
+    end else begin
+      last_beat <= cfg.width[10:2] - 9'd1;
+      last_fill_word <= cfg.width[10:3] - 8'd1;
+      row_count <= cfg.height[11:1];
+    end
+  end
 
   // frame
   logic frame_on;
@@ -216,9 +226,8 @@ module fetch_sched
   end
 
   // row addresses
-  // Each native window keeps the word address of its current row less
-  // X_START/4, so that a beat's word is this plus the beat number. It is moved
-  // on by the stride after every line from Y_START on.
+  // Each native window keeps the word address of its current row, moved on by
+  // the stride after every line from Y_START on.
   logic [REGIONS-1:0][17:0] row_base;
   logic row_clk;
   logic line_end;
@@ -236,7 +245,7 @@ module fetch_sched
     end else begin
       for (int n = 0; n < REGIONS; n++) begin
         if (frame_go) begin
-          row_base[n] <= cfg.region[n].base - 18'(cfg.region[n].x_start[10:2]);
+          row_base[n] <= cfg.region[n].base;
         end else if (y_reached[n]) begin
           row_base[n] <= row_base[n] + 18'(cfg.region[n].stride);
         end
@@ -244,20 +253,24 @@ module fetch_sched
     end
   end
 
-  // stage C: window base
+  // stage C: row address and column offset of the native window
+  // The offset k - X_START/4 is never negative for a beat the window covers.
   logic c_valid;
   logic c_last;
   logic c_native;
   logic [3:0] c_sel;
-  logic [8:0] c_beat;
+  logic [8:0] c_offset;
   logic [17:0] c_base;
   logic c_clk;
   logic [17:0] base_pick;
+  logic [8:0] start_pick;
 
   always_comb begin
     base_pick = '0;
+    start_pick = '0;
     for (int n = 0; n < REGIONS; n++) begin
       base_pick = base_pick | (b_window[n] ? row_base[n] : 18'd0);
+      start_pick = start_pick | (b_window[n] ? start_beat[n] : 9'd0);
     end
   end
 
@@ -286,10 +299,10 @@ module fetch_sched
 
   always_ff @(posedge c_clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_beat <= '0;
+      c_offset <= '0;
       c_base <= '0;
     end else begin
-      c_beat <= b_beat;
+      c_offset <= b_beat - start_pick;
       c_base <= base_pick;
     end
   end
@@ -317,10 +330,18 @@ module fetch_sched
   end
 
   // fill channels
+  // Each channel keeps the row it will start next, with its buffer and GRAM
+  // address. The address two rows on is registered a cycle ahead in ch_step,
+  // and a channel starts a row only once ch_step has caught up with the last
+  // change. Channel 1 takes row 1's address from row1_addr in the cycle after
+  // the frame start, once that register holds the new set's sum.
   logic [1:0] ch_active;
-  logic [1:0][10:0] ch_row;
+  logic [1:0][10:0] ch_next_row;
+  logic [1:0][2:0] ch_next_buf;
+  logic [1:0][17:0] ch_next_addr;
+  logic [1:0][17:0] ch_step;
+  logic [1:0] ch_settled;
   logic [1:0][2:0] ch_buf;
-  logic [1:0][17:0] ch_row_addr;
   logic [1:0][17:0] ch_addr;
   logic [1:0][7:0] ch_word;
   logic [1:0] ch_start;
@@ -328,6 +349,8 @@ module fetch_sched
   logic ch_pick;
   logic last_pick;
   logic fill_go;
+  logic first_row;
+  logic [17:0] row1_addr;
 
   // request stage
   logic d_fill;
@@ -343,7 +366,18 @@ module fetch_sched
   // words becomes two writes of the same line buffer.
   for (genvar c = 0; c < 2; c++) begin : g_ready
     assign ch_ready[c] = ch_active[c] & !(d_fill & (d_ch == 1'(c)));
-    assign ch_start[c] = frame_on & !frame_go & !ch_active[c] & (ch_row[c] < row_limit);
+    assign ch_start[c] = frame_on & !frame_go & ch_settled[c] & !ch_active[c]
+                         & (ch_next_row[c] < row_limit);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_row <= 1'b0;
+      row1_addr <= '0;
+    end else begin
+      first_row <= frame_go;
+      row1_addr <= cfg.lowres_base + 18'(cfg.lowres_stride);
+    end
   end
 
   assign ch_pick = (ch_ready[0] & ch_ready[1]) ? !last_pick : ch_ready[1];
@@ -351,37 +385,50 @@ module fetch_sched
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic take;
-    logic finish;
+    logic moved;
 
     assign take = fill_go & (ch_pick == 1'(c));
-    assign finish = take & (ch_word[c] == last_fill_word);
+    assign moved = frame_go | (first_row & (c == 1)) | ch_start[c];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_step[c] <= '0;
+        ch_settled[c] <= 1'b0;
+      end else begin
+        ch_step[c] <= ch_next_addr[c] + {7'd0, cfg.lowres_stride, 1'b0};
+        ch_settled[c] <= !moved;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ch_active[c] <= 1'b0;
-        ch_row[c] <= 11'(c);
-        ch_buf[c] <= 3'(c);
-        ch_row_addr[c] <= '0;
+        ch_next_row[c] <= 11'(c);
+        ch_next_buf[c] <= 3'(c);
+        ch_next_addr[c] <= '0;
+        ch_buf[c] <= '0;
         ch_addr[c] <= '0;
         ch_word[c] <= '0;
       end else if (frame_go) begin
         ch_active[c] <= 1'b0;
-        ch_row[c] <= 11'(c);
-        ch_buf[c] <= 3'(c);
-        ch_row_addr[c] <= (c == 0) ? cfg.lowres_base : cfg.lowres_base + 18'(cfg.lowres_stride);
-        ch_word[c] <= '0;
+        ch_next_row[c] <= 11'(c);
+        ch_next_buf[c] <= 3'(c);
+        ch_next_addr[c] <= cfg.lowres_base;
+      end else if (first_row & (c == 1)) begin
+        ch_next_addr[c] <= row1_addr;
       end else if (ch_start[c]) begin
         ch_active[c] <= 1'b1;
-        ch_addr[c] <= ch_row_addr[c];
+        ch_buf[c] <= ch_next_buf[c];
+        ch_addr[c] <= ch_next_addr[c];
         ch_word[c] <= '0;
+        ch_next_row[c] <= ch_next_row[c] + 11'd2;
+        ch_next_buf[c] <= (ch_next_buf[c] >= 3'd4) ? ch_next_buf[c] - 3'd4 : ch_next_buf[c] + 3'd2;
+        ch_next_addr[c] <= ch_step[c];
       end else if (take) begin
         ch_addr[c] <= ch_addr[c] + 18'd1;
         ch_word[c] <= ch_word[c] + 8'd1;
-        if (finish) begin
+        if (ch_word[c] == last_fill_word) begin
           ch_active[c] <= 1'b0;
-          ch_row[c] <= ch_row[c] + 11'd2;
-          ch_buf[c] <= (ch_buf[c] >= 3'd4) ? ch_buf[c] - 3'd4 : ch_buf[c] + 3'd2;
-          ch_row_addr[c] <= ch_row_addr[c] + {7'd0, cfg.lowres_stride, 1'b0};
         end
       end
     end
@@ -406,7 +453,7 @@ module fetch_sched
     end else begin
       rd_en <= c_native | fill_go;
       if (c_native) begin
-        rd_addr <= c_base + 18'(c_beat);
+        rd_addr <= c_base + 18'(c_offset);
       end else if (fill_go) begin
         rd_addr <= ch_addr[ch_pick];
       end

@@ -50,15 +50,26 @@ module lbuf_ctrl
 );
 
   // geometry
+  // These follow the active set one cycle late, which is still ahead of the
+  // frame's first use.
   logic [8:0] last_word;
   logic [9:0] start_gap;
   logic [9:0] sent_cycle;
   logic [10:0] top_row;
 
-  assign last_word = cfg.width[10:2] - 9'd1;
-  assign start_gap = {1'b0, cfg.width[10:2]} + 10'd14;
-  assign sent_cycle = {1'b0, cfg.width[10:2]} + 10'd9;
-  assign top_row = cfg.height[11:1] - 11'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word <= '0;
+      start_gap <= '0;
+      sent_cycle <= '0;
+      top_row <= '0;
+    end else begin
+      last_word <= cfg.width[10:2] - 9'd1;
+      start_gap <= {1'b0, cfg.width[10:2]} + 10'd14;
+      sent_cycle <= {1'b0, cfg.width[10:2]} + 10'd9;
+      top_row <= cfg.height[11:1] - 11'd1;
+    end
+  end
 
   // frame
   logic frame_on;
@@ -148,6 +159,12 @@ module lbuf_ctrl
   logic new_pair;
   logic row3_steps;
 
+  // The first roles are taken from the new set itself, because top_row is
+  // still the old set's in the frame_go cycle. first_rows is the row count
+  // capped at 3 (HEIGHT is at least 2, so it is never 0).
+  logic [1:0] first_rows;
+
+  assign first_rows = (cfg.height[11:1] > 11'd3) ? 2'd3 : cfg.height[2:1];
   assign new_pair = read_end & (line_go ? y_next[0] : !y_next[0]);
   assign row3_steps = role_row[3] != top_row;
 
@@ -169,12 +186,12 @@ module lbuf_ctrl
     end else if (frame_go) begin
       role_row[0] <= 11'd0;
       role_row[1] <= 11'd0;
-      role_row[2] <= (top_row == 11'd0) ? 11'd0 : 11'd1;
-      role_row[3] <= (top_row < 11'd2) ? top_row : 11'd2;
+      role_row[2] <= (first_rows < 2'd2) ? 11'd0 : 11'd1;
+      role_row[3] <= (first_rows < 2'd3) ? 11'(first_rows) - 11'd1 : 11'd2;
       role_buf[0] <= 3'd0;
       role_buf[1] <= 3'd0;
-      role_buf[2] <= (top_row == 11'd0) ? 3'd0 : 3'd1;
-      role_buf[3] <= (top_row < 11'd2) ? top_row[2:0] : 3'd2;
+      role_buf[2] <= (first_rows < 2'd2) ? 3'd0 : 3'd1;
+      role_buf[3] <= (first_rows < 2'd3) ? 3'(first_rows) - 3'd1 : 3'd2;
     end else if (new_pair) begin
       for (int r = 0; r < 3; r++) begin
         role_row[r] <= role_row[r + 1];
