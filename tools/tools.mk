@@ -41,3 +41,8 @@ $(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove
 	cd $(EQCHECK_DIR) && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
 	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
 	grep -E 'Verdict' $(SYNTH_DIR)/eqcheck.out
+
+# layout
+# Each stage script runs in a session of its own, on three threads at most.
+PNR_THREADS ?= 3
+PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
