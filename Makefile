@@ -11,3 +11,78 @@ include tools/tools.mk
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/scaler.v
+
+# ---------------------------------------------------------------------------
+# layout
+
+include flow/config.mk
+
+PNR_DIR := $(RESULTS_DIR)
+
+# Settings that each stage reads
+KIT_SETTINGS = DESIGN_NAME PLATFORM_DIR LINE_BUFFER_MACRO LAYOUT_TECH_LEF SC_LEF ADDITIONAL_LEFS \
+    SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE NORTH_BAND \
+    MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY SRAM_CLOCK_ADVANCE SCAN_CHAINS SCAN_MAX_CHAIN_LENGTH SCAN_GATE_CELL
+PLACE_SETTINGS = SRAM_CLOCK_ADVANCE SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_CHAINS
+
+# A stage runs again when the checksums of its files or the values of its settings change, not their
+# dates. Each stage keeps a list of both, and the list is written only when it differs.
+define stage_inputs
+	@mkdir -p $(PNR_DIR)
+	@{ md5sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "layout: $(1)"
+	@/usr/bin/time -f '$(1) %e s' -o $(PNR_DIR)/$(1).time $(PNR) -log $(PNR_DIR)/$(1).log $(2) > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/$(1).log; exit 1; }
+	@cat $(PNR_DIR)/$(1).time
+endef
+
+.PHONY: layout floorplan scan_swap pdn global_place place place_image early_place FORCE
+layout: place place_image
+floorplan: $(PNR_DIR)/2_1_floorplan.odb
+scan_swap: $(PNR_DIR)/2_2_scan.odb
+pdn: $(PNR_DIR)/2_3_pdn.odb
+global_place: $(PNR_DIR)/3_1_global.odb
+place: $(PNR_DIR)/3_place.odb
+place_image: $(PNR_DIR)/place.png
+FORCE:
+
+$(PNR_DIR)/2_1_floorplan.inputs: flow/floorplan.tcl flow/load.tcl $(SYNTH_NETLIST_FILES) $(SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS))
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/2_1_floorplan.inputs
+	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/2_2_scan.inputs: flow/scan_swap.tcl flow/load.tcl $(PNR_DIR)/2_1_floorplan.odb FORCE
+	$(call stage_inputs,$(KIT_SETTINGS))
+$(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/2_2_scan.inputs
+	$(call run_stage,2_2_scan,flow/scan_swap.tcl)
+
+$(PNR_DIR)/2_3_pdn.inputs: flow/pdn.tcl flow/load.tcl $(PNR_DIR)/2_2_scan.odb FORCE
+	$(call stage_inputs,$(KIT_SETTINGS))
+$(PNR_DIR)/2_3_pdn.odb: $(PNR_DIR)/2_3_pdn.inputs
+	$(call run_stage,2_3_pdn,flow/pdn.tcl)
+
+$(PNR_DIR)/3_1_global.inputs: flow/place_global.tcl flow/load.tcl $(PNR_DIR)/2_3_pdn.odb $(SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(GLOBAL_PLACE_SETTINGS))
+$(PNR_DIR)/3_1_global.odb: $(PNR_DIR)/3_1_global.inputs
+	$(call run_stage,3_1_global,flow/place_global.tcl)
+
+$(PNR_DIR)/3_place.inputs: flow/place_detail.tcl flow/load.tcl $(PNR_DIR)/3_1_global.odb $(SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(PLACE_SETTINGS))
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.inputs
+	$(call run_stage,3_place,flow/place_detail.tcl)
+
+# The picture is drawn by OpenROAD from the DEF, since laypnr draws none and OpenROAD can't read its
+# database.
+$(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/image.tcl
+	IMAGE_DEF=$(PNR_DIR)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(PNR_DIR)/place_image.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/place_image.log; exit 1; }
+
+early_place: $(PNR_DIR)/3_place.odb
+	signoff run signoff/scaler.toml --early $(PNR_DIR)/3_place.def --out build/signoff_early_place

@@ -1,0 +1,57 @@
+# Layout settings of scaler, by stage
+
+# design and kit
+# Views come from the flow platform's copy of the kit, which is the one that sign-off reads. Its
+# technology LEF goes by a name of its own, since TECH_LEF is the kit's copy that synthesis reads.
+export DESIGN_NAME = scaler
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export LINE_BUFFER_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+export LAYOUT_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LINE_BUFFER_MACRO).lef
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(LINE_BUFFER_MACRO)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(LINE_BUFFER_MACRO)_fast_1p32V_m55C.lib
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                   $(PLATFORM_DIR)/gds/$(LINE_BUFFER_MACRO).gds
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export SYNTH_NETLIST_FILES ?= build/synth/scaler.v
+export SDC_FILE ?= constraints/scaler_func.sdc
+export RESULTS_DIR ?= build/pnr
+
+# Clock gates without a test enable, latches, three-state drivers and the set-reset scan flop stay out,
+# and so does sg13g2_dfrbp_2, which the platform bars.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 \
+                        sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+                        sg13g2_ebufn_* sg13g2_einvn_*
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 10
+export PLACE_SITE = CoreSite
+export NORTH_BAND = 150
+export MACRO_PLACE_HALO = 8 8
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# scan
+export SCAN_CHAINS = 32
+export SCAN_MAX_CHAIN_LENGTH = 1000
+export SCAN_GATE_CELL = sg13g2_and2_1
+
+# placement
+export PLACE_DENSITY = 0.70
+export SRAM_CLOCK_ADVANCE = 1.0
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1

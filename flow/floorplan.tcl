@@ -1,0 +1,164 @@
+# Floorplan: outline, line buffers, rows and pins
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# netlist area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# outline
+# The core is sized in whole rows and sites, and the margins are whole multiples of the routing
+# pitches (0.48 um across, 0.42 um up), so that tracks laid from the die's corner stay on the cells' grid.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set core_height [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+set margin_x [expr {ceil($::env(CORE_MARGIN) / 0.48) * 0.48}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
+    -core_space [list $margin_y $margin_y $margin_x $margin_x]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+align_tracks
+
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set die [$block getDieArea]
+set die_ux [expr {double([$die xMax]) / $dbu}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] \
+    $die_ux [expr {double([$die yMax]) / $dbu}]]
+
+# line buffers
+# u_lb0 to u_lb2 face south from under the north band, u_lb3 to u_lb5 face north from the south edge,
+# so every SRAM's pin edge looks at the lane band. The outer columns sit flush with the core edge
+# because rows beside them would be too narrow to use.
+set line_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(LINE_BUFFER_MACRO)
+        && [regexp {^u_lb([0-5])[./]} [$inst getName] -> index]} {
+        dict set line_buffers $index $inst
+    }
+}
+if {[dict size $line_buffers] != 6} {
+    error "floorplan: found [dict size $line_buffers] line buffers under u_lb0 to u_lb5, expected 6"
+}
+
+set macro_master [[dict get $line_buffers 0] getMaster]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc snap {value origin pitch} {
+    expr {$origin + floor(($value - $origin) / $pitch + 0.5) * $pitch}
+}
+
+set column_x [list \
+    $core_lx \
+    [snap [expr {($core_lx + $core_ux - $macro_width) / 2}] $core_lx $site_width] \
+    [expr {$core_ux - $macro_width}]]
+set north_y [snap [expr {$core_uy - $::env(NORTH_BAND) - $macro_height}] $core_ly $row_height]
+set south_y $core_ly
+
+dict for {index inst} $line_buffers {
+    set column [expr {$index % 3}]
+    if {$index < 3} {
+        set y $north_y
+        set orientation R0
+    } else {
+        set y $south_y
+        set orientation MX
+    }
+    set x [lindex $column_x $column]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at (%.2f, %.2f) %s" [$inst getName] $x $y $orientation]
+}
+
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10
+
+# pins
+# Every interface leaves on the edge that faces its neighbour. The source-driver bus splits between
+# the two gaps of the south row, pixels 0 and 1 in the west gap and pixels 2 and 3 in the east one.
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set middle_low [expr {$south_y + $macro_height + $halo_y}]
+set middle_high [expr {$north_y - $halo_y}]
+set west_gap_low [expr {[lindex $column_x 0] + $macro_width + $halo_x}]
+set west_gap_high [expr {[lindex $column_x 1] - $halo_x}]
+set east_gap_low [expr {[lindex $column_x 1] + $macro_width + $halo_x}]
+set east_gap_high [expr {[lindex $column_x 2] - $halo_x}]
+
+set sd_bits [llength [get_ports sd_data*]]
+set sd_west {}
+set sd_east {}
+for {set bit 0} {$bit < $sd_bits} {incr bit} {
+    if {$bit < $sd_bits / 2} {
+        lappend sd_west "sd_data\[$bit\]"
+    } else {
+        lappend sd_east "sd_data\[$bit\]"
+    }
+}
+
+set_io_pin_constraint -pin_names [port_names {gram_*}] -region top:$core_lx-$core_ux
+set_io_pin_constraint -region left:$middle_low-$middle_high -pin_names [port_names {
+    host_* hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*
+}]
+set_io_pin_constraint -pin_names [concat $sd_west [port_names {tcon_*}]] \
+    -region bottom:$west_gap_low-$west_gap_high
+set_io_pin_constraint -pin_names [concat $sd_east [port_names {sd_valid sd_line}]] \
+    -region bottom:$east_gap_low-$east_gap_high
+set_io_pin_constraint -pin_names [port_names {rst_n test_mode scan_en scan_in* scan_out*}] \
+    -region right:$middle_low-$middle_high
+
+# Each chain's input and output sit side by side, in chain order up the east edge.
+set scan_ports {}
+for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
+    lappend scan_ports "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set_io_pin_constraint -pin_names $scan_ports -group -order
+
+# clk enters at the middle of the east edge, where its tree starts.
+place_pin -pin_name clk -layer $::env(IO_PLACER_H) -force_to_die_boundary \
+    -location [list $die_ux [expr {($middle_low + $middle_high) / 2}]]
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 \
+    -min_distance_in_tracks
+
+write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

@@ -1,0 +1,45 @@
+# Kit views, corners and stage loading
+
+read_lef $::env(LAYOUT_TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc open_stage {name} {
+    read_db $::env(RESULTS_DIR)/$name.odb
+    read_constraints
+}
+
+# Until the tree is built, the SRAM clock pins are taken to run early by the advance that their taps
+# will have, so that read data and SRAM input hold are timed as they will be.
+proc set_sram_clock_advance {} {
+    set macros [get_cells -filter "ref_name == $::env(LINE_BUFFER_MACRO)" *]
+    set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) [get_pins -of_objects $macros -filter "name == A_CLK"]
+}
+
+# The clock of every register, by name. Timing names carry no escapes where the database's do, so
+# database names are looked up with their backslashes taken out.
+proc register_clocks {} {
+    set clocks [dict create]
+    foreach clock [all_clocks] {
+        foreach cell [all_registers -clock $clock -cells] {
+            dict set clocks [get_full_name $cell] [get_name $clock]
+        }
+    }
+    return $clocks
+}
