@@ -1,4 +1,4 @@
-// GRAM read scheduler: native beats and low-resolution fill
+// GRAM read scheduler for native beats and the low-resolution fill
 //
 // From each line start we walk the beats through a four-stage region lookup
 // whose last stage issues the native read of the beat, or else hands the slot
@@ -69,7 +69,6 @@ module fetch_sched
   end
 
   // region decode
-  // Native windows start and end on a beat, so their pixel offsets are zero.
   logic [REGIONS-1:0][8:0] start_beat;
   logic [REGIONS-1:0][1:0] start_pixel;
   logic [REGIONS-1:0][8:0] end_beat;
@@ -225,9 +224,7 @@ module fetch_sched
     end
   end
 
-  // row addresses
-  // Each native window keeps the word address of its current row, moved on by
-  // the stride after every line from Y_START on.
+  // native row addresses
   logic [REGIONS-1:0][17:0] row_base;
   logic row_clk;
   logic line_end;
@@ -253,8 +250,7 @@ module fetch_sched
     end
   end
 
-  // stage C: row address and column offset of the native window
-  // The offset k - X_START/4 is never negative for a beat the window covers.
+  // stage C: native row and column
   logic c_valid;
   logic c_last;
   logic c_native;
@@ -331,22 +327,22 @@ module fetch_sched
 
   // fill channels
   // Each channel keeps the row it will start next, with its buffer and GRAM
-  // address. The address two rows on is registered a cycle ahead in ch_step,
-  // and a channel starts a row only once ch_step has caught up with the last
-  // change. Channel 1 takes row 1's address from row1_addr in the cycle after
-  // the frame start, once that register holds the new set's sum.
-  logic [1:0] ch_active;
-  logic [1:0][10:0] ch_next_row;
-  logic [1:0][2:0] ch_next_buf;
-  logic [1:0][17:0] ch_next_addr;
-  logic [1:0][17:0] ch_step;
-  logic [1:0] ch_settled;
-  logic [1:0][2:0] ch_buf;
-  logic [1:0][17:0] ch_addr;
-  logic [1:0][7:0] ch_word;
-  logic [1:0] ch_start;
-  logic [1:0] ch_ready;
-  logic ch_pick;
+  // address. The address two rows on is registered a cycle ahead in
+  // channel_step, and a channel starts a row only once channel_step has caught
+  // up with the last change. Channel 1 takes row 1's address from row1_addr in
+  // the cycle after the frame start, once that register holds the new set's sum.
+  logic [1:0] channel_active;
+  logic [1:0][10:0] channel_next_row;
+  logic [1:0][2:0] channel_next_buf;
+  logic [1:0][17:0] channel_next_addr;
+  logic [1:0][17:0] channel_step;
+  logic [1:0] channel_settled;
+  logic [1:0][2:0] channel_buf;
+  logic [1:0][17:0] channel_addr;
+  logic [1:0][7:0] channel_word;
+  logic [1:0] channel_start;
+  logic [1:0] channel_ready;
+  logic channel_pick;
   logic last_pick;
   logic fill_go;
   logic first_row;
@@ -354,7 +350,7 @@ module fetch_sched
 
   // request stage
   logic d_fill;
-  logic d_ch;
+  logic d_channel;
   logic [2:0] d_buf;
   logic [7:0] d_word;
   logic d_word_last;
@@ -365,9 +361,9 @@ module fetch_sched
   // A channel that took the previous slot waits one, because each of its
   // words becomes two writes of the same line buffer.
   for (genvar c = 0; c < 2; c++) begin : g_ready
-    assign ch_ready[c] = ch_active[c] & !(d_fill & (d_ch == 1'(c)));
-    assign ch_start[c] = frame_on & !frame_go & ch_settled[c] & !ch_active[c]
-                         & (ch_next_row[c] < row_limit);
+    assign channel_ready[c] = channel_active[c] & !(d_fill & (d_channel == 1'(c)));
+    assign channel_start[c] = frame_on & !frame_go & channel_settled[c] & !channel_active[c]
+                              & (channel_next_row[c] < row_limit);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -380,55 +376,56 @@ module fetch_sched
     end
   end
 
-  assign ch_pick = (ch_ready[0] & ch_ready[1]) ? !last_pick : ch_ready[1];
-  assign fill_go = !c_native & !frame_go & (ch_ready[0] | ch_ready[1]);
+  assign channel_pick = (channel_ready[0] & channel_ready[1]) ? !last_pick : channel_ready[1];
+  assign fill_go = !c_native & !frame_go & (channel_ready[0] | channel_ready[1]);
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic take;
     logic moved;
 
-    assign take = fill_go & (ch_pick == 1'(c));
-    assign moved = frame_go | (first_row & (c == 1)) | ch_start[c];
+    assign take = fill_go & (channel_pick == 1'(c));
+    assign moved = frame_go | (first_row & (c == 1)) | channel_start[c];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ch_step[c] <= '0;
-        ch_settled[c] <= 1'b0;
+        channel_step[c] <= '0;
+        channel_settled[c] <= 1'b0;
       end else begin
-        ch_step[c] <= ch_next_addr[c] + {7'd0, cfg.lowres_stride, 1'b0};
-        ch_settled[c] <= !moved;
+        channel_step[c] <= channel_next_addr[c] + {7'd0, cfg.lowres_stride, 1'b0};
+        channel_settled[c] <= !moved;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ch_active[c] <= 1'b0;
-        ch_next_row[c] <= 11'(c);
-        ch_next_buf[c] <= 3'(c);
-        ch_next_addr[c] <= '0;
-        ch_buf[c] <= '0;
-        ch_addr[c] <= '0;
-        ch_word[c] <= '0;
+        channel_active[c] <= 1'b0;
+        channel_next_row[c] <= 11'(c);
+        channel_next_buf[c] <= 3'(c);
+        channel_next_addr[c] <= '0;
+        channel_buf[c] <= '0;
+        channel_addr[c] <= '0;
+        channel_word[c] <= '0;
       end else if (frame_go) begin
-        ch_active[c] <= 1'b0;
-        ch_next_row[c] <= 11'(c);
-        ch_next_buf[c] <= 3'(c);
-        ch_next_addr[c] <= cfg.lowres_base;
+        channel_active[c] <= 1'b0;
+        channel_next_row[c] <= 11'(c);
+        channel_next_buf[c] <= 3'(c);
+        channel_next_addr[c] <= cfg.lowres_base;
       end else if (first_row & (c == 1)) begin
-        ch_next_addr[c] <= row1_addr;
-      end else if (ch_start[c]) begin
-        ch_active[c] <= 1'b1;
-        ch_buf[c] <= ch_next_buf[c];
-        ch_addr[c] <= ch_next_addr[c];
-        ch_word[c] <= '0;
-        ch_next_row[c] <= ch_next_row[c] + 11'd2;
-        ch_next_buf[c] <= (ch_next_buf[c] >= 3'd4) ? ch_next_buf[c] - 3'd4 : ch_next_buf[c] + 3'd2;
-        ch_next_addr[c] <= ch_step[c];
+        channel_next_addr[c] <= row1_addr;
+      end else if (channel_start[c]) begin
+        channel_active[c] <= 1'b1;
+        channel_buf[c] <= channel_next_buf[c];
+        channel_addr[c] <= channel_next_addr[c];
+        channel_word[c] <= '0;
+        channel_next_row[c] <= channel_next_row[c] + 11'd2;
+        channel_next_buf[c] <= (channel_next_buf[c] >= 3'd4) ? channel_next_buf[c] - 3'd4
+                                                              : channel_next_buf[c] + 3'd2;
+        channel_next_addr[c] <= channel_step[c];
       end else if (take) begin
-        ch_addr[c] <= ch_addr[c] + 18'd1;
-        ch_word[c] <= ch_word[c] + 8'd1;
-        if (ch_word[c] == last_fill_word) begin
-          ch_active[c] <= 1'b0;
+        channel_addr[c] <= channel_addr[c] + 18'd1;
+        channel_word[c] <= channel_word[c] + 8'd1;
+        if (channel_word[c] == last_fill_word) begin
+          channel_active[c] <= 1'b0;
         end
       end
     end
@@ -443,7 +440,7 @@ module fetch_sched
       rd_addr <= '0;
       last_pick <= 1'b0;
       d_fill <= 1'b0;
-      d_ch <= 1'b0;
+      d_channel <= 1'b0;
       d_buf <= '0;
       d_word <= '0;
       d_word_last <= 1'b0;
@@ -455,16 +452,16 @@ module fetch_sched
       if (c_native) begin
         rd_addr <= c_base + 18'(c_offset);
       end else if (fill_go) begin
-        rd_addr <= ch_addr[ch_pick];
+        rd_addr <= channel_addr[channel_pick];
       end
       if (fill_go) begin
-        last_pick <= ch_pick;
+        last_pick <= channel_pick;
       end
       d_fill <= fill_go;
-      d_ch <= ch_pick;
-      d_buf <= ch_buf[ch_pick];
-      d_word <= ch_word[ch_pick];
-      d_word_last <= ch_word[ch_pick] == last_fill_word;
+      d_channel <= channel_pick;
+      d_buf <= channel_buf[channel_pick];
+      d_word <= channel_word[channel_pick];
+      d_word_last <= channel_word[channel_pick] == last_fill_word;
       d_beat_valid <= c_valid;
       d_beat_last <= c_valid & c_last;
       d_sel <= c_sel;
@@ -472,11 +469,9 @@ module fetch_sched
   end
 
   // return tags
-  // Three stages follow the request through the GRAM port, so that tag 3
-  // lines up with rd_data.
   typedef struct packed {
     logic fill;
-    logic ch;
+    logic channel;
     logic [2:0] buf_index;
     logic [7:0] word;
     logic word_last;
@@ -491,7 +486,7 @@ module fetch_sched
     if (!rst_n) begin
       tag <= '0;
     end else begin
-      tag[1] <= '{fill: d_fill & !frame_go, ch: d_ch, buf_index: d_buf, word: d_word,
+      tag[1] <= '{fill: d_fill & !frame_go, channel: d_channel, buf_index: d_buf, word: d_word,
                   word_last: d_word_last, beat_valid: d_beat_valid, beat_last: d_beat_last,
                   sel: d_sel};
       tag[2] <= tag[1];
@@ -503,57 +498,56 @@ module fetch_sched
     end
   end
 
-  // native pixels
-  // Lane p of a GRAM word sits at bit 64 * (p / 2) + 30 * (p % 2).
+  // stage E and native outputs
   logic [119:0] lanes;
-  logic n1_beat_valid;
-  logic n1_beat_last;
-  logic [3:0] n1_sel;
-  logic [119:0] n1_pix;
-  logic n1_clk;
+  logic e_beat_valid;
+  logic e_beat_last;
+  logic [3:0] e_sel;
+  logic [119:0] e_pix;
+  logic e_clk;
   logic out_clk;
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
     assign lanes[30 * p +: 30] = rd_data[64 * (p / 2) + 30 * (p % 2) +: 30];
   end
 
-  clock_gate u_n1_gate (
+  clock_gate u_e_gate (
     .clk(clk),
     .enable(|tag[3].sel),
     .scan_en(scan_en),
-    .gclk(n1_clk)
+    .gclk(e_clk)
   );
 
   clock_gate u_out_gate (
     .clk(clk),
-    .enable(|n1_sel),
+    .enable(|e_sel),
     .scan_en(scan_en),
     .gclk(out_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      n1_beat_valid <= 1'b0;
-      n1_beat_last <= 1'b0;
-      n1_sel <= '0;
+      e_beat_valid <= 1'b0;
+      e_beat_last <= 1'b0;
+      e_sel <= '0;
       beat_valid <= 1'b0;
       beat_last <= 1'b0;
       nat_sel <= '0;
     end else begin
-      n1_beat_valid <= tag[3].beat_valid;
-      n1_beat_last <= tag[3].beat_last;
-      n1_sel <= tag[3].sel;
-      beat_valid <= n1_beat_valid;
-      beat_last <= n1_beat_last;
-      nat_sel <= n1_sel;
+      e_beat_valid <= tag[3].beat_valid;
+      e_beat_last <= tag[3].beat_last;
+      e_sel <= tag[3].sel;
+      beat_valid <= e_beat_valid;
+      beat_last <= e_beat_last;
+      nat_sel <= e_sel;
     end
   end
 
-  always_ff @(posedge n1_clk or negedge rst_n) begin
+  always_ff @(posedge e_clk or negedge rst_n) begin
     if (!rst_n) begin
-      n1_pix <= '0;
+      e_pix <= '0;
     end else begin
-      n1_pix <= lanes;
+      e_pix <= lanes;
     end
   end
 
@@ -561,13 +555,11 @@ module fetch_sched
     if (!rst_n) begin
       nat_pix <= '0;
     end else begin
-      nat_pix <= n1_pix;
+      nat_pix <= e_pix;
     end
   end
 
-  // fill streams
-  // A word is written as its even half (pixels 4w and 4w+1) in the cycle after
-  // it returns and its odd half in the cycle after that.
+  // fill streams, even half first
   for (genvar c = 0; c < 2; c++) begin : g_stream
     logic even;
     logic odd_valid;
@@ -582,7 +574,7 @@ module fetch_sched
     logic stream_clk;
     logic hold_clk;
 
-    assign even = tag[3].fill & (tag[3].ch == 1'(c));
+    assign even = tag[3].fill & (tag[3].channel == 1'(c));
 
     clock_gate u_stream_gate (
       .clk(clk),

@@ -125,8 +125,6 @@ module lbuf_ctrl
   end
 
   // line read sequence
-  // Word 1 is read at the edge after the line start and the last word at edge
-  // WIDTH/4 - 1; the read address of every window buffer follows rd_word.
   logic read_run;
   logic read_busy;
   logic read_more;
@@ -150,24 +148,22 @@ module lbuf_ctrl
   end
 
   // buffer roles
-  // Window row r of pair j is low-resolution row j - 1 + r, clamped, so moving
-  // to the next pair shifts the rows down by one and steps row 3 unless it is
-  // already the last row.
   logic [3:0][10:0] role_row;
   logic [3:0][2:0] role_buf;
   logic [5:0] member;
   logic new_pair;
   logic row3_steps;
 
-  // The first roles are taken from the new set itself, because top_row is
-  // still the old set's in the frame_go cycle. first_rows is the row count
-  // capped at 3 (HEIGHT is at least 2, so it is never 0).
+  // The first roles are taken from the new set itself, because top_row still
+  // holds the old set's value in the frame_go cycle. first_rows is the row
+  // count capped at 3.
   logic [1:0] first_rows;
 
   assign first_rows = (cfg.height[11:1] > 11'd3) ? 2'd3 : cfg.height[2:1];
   assign new_pair = read_end & (line_go ? y_next[0] : !y_next[0]);
   assign row3_steps = role_row[3] != top_row;
 
+  // window members
   always_comb begin
     for (int b = 0; b < 6; b++) begin
       member[b] = 1'b0;
@@ -179,6 +175,7 @@ module lbuf_ctrl
     end
   end
 
+  // pair step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       role_row <= '0;
@@ -356,6 +353,7 @@ module lbuf_ctrl
     logic gclk;
     logic [59:0] data_q;
 
+    // write source
     if (SOUTH) begin : g_far
       assign hit[0] = south_valid[0] & (south_buf[0] == 3'(b));
       assign hit[1] = south_valid[1] & (south_buf[1] == 3'(b));
@@ -368,6 +366,7 @@ module lbuf_ctrl
       assign write_data = hit[0] ? fill_data[0] : fill_data[1];
     end
 
+    // enables and address
     assign write = hit[0] | hit[1];
     assign start_read = line_accept & armed_member[b];
     assign more_read = read_more & armed_member[b];
@@ -395,6 +394,7 @@ module lbuf_ctrl
       end
     end
 
+    // write data
     clock_gate u_data_gate (
       .clk(clk),
       .enable(write),
@@ -414,22 +414,22 @@ module lbuf_ctrl
   end
 
   // window timing
-  logic go_d1;
+  logic line_go_q;
   logic [8:0] beat_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      go_d1 <= 1'b0;
+      line_go_q <= 1'b0;
       win_preload <= 1'b0;
       win_first <= 1'b0;
       win_beat <= 1'b0;
       win_last <= 1'b0;
       beat_index <= '0;
     end else begin
-      go_d1 <= line_go;
+      line_go_q <= line_go;
       win_preload <= preload_q2;
-      win_first <= go_d1;
-      if (go_d1) begin
+      win_first <= line_go_q;
+      if (line_go_q) begin
         win_beat <= 1'b1;
         win_last <= 1'b0;
         beat_index <= '0;
