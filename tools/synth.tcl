@@ -35,7 +35,8 @@ set_register_policy keep
 set_keep_registers
 
 # line buffers
-# The SRAMs stay even where nothing reads them, so the floorplan and the eqcheck reference always hold all six.
+# The SRAMs stay even where nothing reads them, so the floorplan and the eqcheck reference always hold
+# all six.
 set_design_rules -keep_macros
 
 # design

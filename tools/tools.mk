@@ -25,8 +25,6 @@ $(SYNTH_DIR)/scaler.v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
 # equivalence
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real build folder
 # with the reference, the netlist copy and the stages one level below.
-EQCHECK_DIR = $(realpath $(SYNTH_DIR))
-
 .PHONY: eqcheck
 eqcheck: $(SYNTH_DIR)/eqcheck.json
 
@@ -38,7 +36,7 @@ $(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove
 	    > $(SYNTH_DIR)/golden/ref.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/golden/ref.log; exit 1; }
 	python3 tools/remove_ports.py --top scaler --port scan_out $(SYNTH_DIR)/scaler.v $(SYNTH_DIR)/netlist/scaler.v
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(SYNTH_DIR)/eqcheck.yaml
-	cd $(EQCHECK_DIR) && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
+	cd "$$(realpath $(SYNTH_DIR))" && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
 	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
 	grep -E 'Verdict' $(SYNTH_DIR)/eqcheck.out
 
