@@ -26,6 +26,9 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE N
     MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V
 GLOBAL_PLACE_SETTINGS = PLACE_DENSITY SRAM_CLOCK_ADVANCE SCAN_CHAINS SCAN_MAX_CHAIN_LENGTH SCAN_GATE_CELL
 PLACE_SETTINGS = SRAM_CLOCK_ADVANCE SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_CHAINS
+CTS_SETTINGS = SRAM_CLOCK_ADVANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_HCLK_DELAY_CELL \
+    CTS_HCLK_LAG
+CTS_REPAIR_SETTINGS = SHIFT_SDC_FILE SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN
 
 # A stage runs again when the checksums of its files or the values of its settings change, not their
 # dates. Each stage keeps a list of both, and the list is written only when it differs.
@@ -42,14 +45,15 @@ define run_stage
 	@cat $(PNR_DIR)/$(1).time
 endef
 
-.PHONY: layout floorplan scan_swap pdn global_place place place_image early_place FORCE
-layout: place place_image
+.PHONY: layout floorplan scan_swap pdn global_place place place_image early_place cts FORCE
+layout: cts place_image
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 scan_swap: $(PNR_DIR)/2_2_scan.odb
 pdn: $(PNR_DIR)/2_3_pdn.odb
 global_place: $(PNR_DIR)/3_1_global.odb
 place: $(PNR_DIR)/3_place.odb
 place_image: $(PNR_DIR)/place.png
+cts: $(PNR_DIR)/4_cts.odb
 FORCE:
 
 $(PNR_DIR)/2_1_floorplan.inputs: flow/floorplan.tcl flow/load.tcl $(SYNTH_NETLIST_FILES) $(SDC_FILE) FORCE
@@ -76,6 +80,17 @@ $(PNR_DIR)/3_place.inputs: flow/place_detail.tcl flow/load.tcl $(PNR_DIR)/3_1_gl
 	$(call stage_inputs,$(KIT_SETTINGS) $(PLACE_SETTINGS))
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.inputs
 	$(call run_stage,3_place,flow/place_detail.tcl)
+
+$(PNR_DIR)/4_1_cts.inputs: flow/cts.tcl flow/load.tcl $(PNR_DIR)/3_place.odb $(SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(CTS_SETTINGS))
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/4_1_cts.inputs
+	$(call run_stage,4_1_cts,flow/cts.tcl)
+
+$(PNR_DIR)/4_cts.inputs: flow/cts_repair.tcl flow/load.tcl $(PNR_DIR)/4_1_cts.odb $(SDC_FILE) \
+    $(SHIFT_SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(CTS_REPAIR_SETTINGS))
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.inputs
+	$(call run_stage,4_cts,flow/cts_repair.tcl)
 
 # The picture is drawn by OpenROAD from the DEF, since laypnr draws none and OpenROAD can't read its
 # database.

@@ -19,6 +19,7 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export SYNTH_NETLIST_FILES ?= build/synth/scaler.v
 export SDC_FILE ?= constraints/scaler_func.sdc
+export SHIFT_SDC_FILE ?= constraints/scaler_shift.sdc
 export RESULTS_DIR ?= build/pnr
 
 # Clock gates without a test enable, latches, three-state drivers and the set-reset scan flop stay out,
@@ -52,6 +53,8 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_MAX_SLEW = 0.12
+export CTS_HCLK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export CTS_HCLK_LAG = 0.3
 export HOLD_SLACK_MARGIN = 0.1

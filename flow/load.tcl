@@ -14,15 +14,28 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 
-proc read_constraints {} {
-    read_sdc $::env(SDC_FILE)
+# Until the tree is built only the function is timed. Behind it the clocks are propagated, the port
+# budgets count from the tree's mean arrival, and the shift mode is timed beside the function so that
+# hold along the chains is repaired too.
+proc read_constraints {{clocks ideal}} {
+    if {$clocks eq "propagated"} {
+        set ::clock_tree_built 1
+        set_mode func
+        read_sdc $::env(SDC_FILE)
+        read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+        define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+        define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+        set_mode func
+    } else {
+        read_sdc $::env(SDC_FILE)
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc open_stage {name} {
+proc open_stage {name {clocks ideal}} {
     read_db $::env(RESULTS_DIR)/$name.odb
-    read_constraints
+    read_constraints $clocks
 }
 
 # Until the tree is built, the SRAM clock pins are taken to run early by the advance that their taps

@@ -1,0 +1,44 @@
+# Clock trees
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 3_place
+set_sram_clock_advance
+
+# The ideal advance on the SRAM clock pins is built into the tree as skew, so their taps come that
+# much ahead of the flops around them. The tree is built with the function alone loaded, because
+# a second mode without that latency makes the builder drop it.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_slew $::env(CTS_MAX_SLEW) \
+    -latency_as_skew
+
+# hclk tree delay
+# A tester runs both clocks in phase from one source, so data from hclk flops into clk flops must
+# hold against the longer clk tree, with the two trees' derates on top. Delay cells at the hclk root
+# bring its mean arrival a little past that of clk, which costs a few hold cells on the status flags
+# going the other way instead of hold cells on every bit of the staged set.
+proc mean_clock_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+
+estimate_parasitics -placement
+set delay_cells 0
+while {[mean_clock_arrival hclk] < [mean_clock_arrival clk] + $::env(CTS_HCLK_LAG)} {
+    insert_buffer -net [get_nets -of_objects [get_ports hclk]] -buffer_cell $::env(CTS_HCLK_DELAY_CELL) \
+        -buffer_name hclk_delay -net_name hclk_delay
+    estimate_parasitics -placement
+    incr delay_cells
+}
+puts [format "cts: %d delay cells on hclk, mean arrival hclk %.3f ns, clk %.3f ns" \
+    $delay_cells [mean_clock_arrival hclk] [mean_clock_arrival clk]]
+detailed_placement
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
