@@ -281,13 +281,21 @@ package scaler_model;
     return beat;
   endfunction
 
+  // the native window that supplies pixels of beat k, or -1
+  function automatic int beat_window(int y, int k);
+    for (int p = 0; p < 4; p++) begin
+      int n = region_of(4 * k + p, y);
+      if (n >= 0 && region_native[n])
+        return n;
+    end
+    return -1;
+  endfunction
+
   function automatic int native_beats(int y);
     int count = 0;
-    for (int k = 0; k < width / 4; k++) begin
-      int n = region_of(4 * k, y);
-      if (n >= 0 && region_native[n])
+    for (int k = 0; k < width / 4; k++)
+      if (beat_window(y, k) >= 0)
         count++;
-    end
     return count;
   endfunction
 
@@ -378,9 +386,16 @@ package scaler_model;
     for (int e = 0; e < host_expect.size() && host_expect[e].beat == beat; e++)
       if (host_expect[e].address == address)
         lanes[host_expect[e].lane] = 1'b1;
-    if (lanes != mask)
-      return $sformatf("write to %05h mask %b, expected mask %b for the oldest beat (next %05h lane %0d)",
-                       address, mask, lanes, host_expect[0].address, host_expect[0].lane);
+
+    // On a mismatch we drop the oldest beat, so one fault is reported once.
+    if (lanes != mask) begin
+      string message = $sformatf("write to %05h mask %b, expected mask %b for the oldest beat (next %05h lane %0d)",
+                                 address, mask, lanes, host_expect[0].address, host_expect[0].lane);
+      while (host_expect.size() > 0 && host_expect[0].beat == beat)
+        void'(host_expect.pop_front());
+      return message;
+    end
+
     index = 0;
     while (index < host_expect.size() && host_expect[index].beat == beat) begin
       if (host_expect[index].address == address) begin
