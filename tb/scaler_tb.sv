@@ -4,10 +4,10 @@
 // the source-driver bus with the reference model. Each run is chosen by
 // +test=NAME and configures the block through its registers like software.
 module scaler_tb;
-  import scaler_model::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import scaler_model::*;
 
   localparam int CANDIDATES = 3;
   localparam int MAX_BEATS = 270;
@@ -15,7 +15,8 @@ module scaler_tb;
   localparam int NATIVE = 'h20000;
   localparam int SPARE = 'h38000;
 
-  // ports
+  // Inputs change 1 ns after their clock edge, like a real input delay, so no
+  // simulator lets a gated register see them at the edge that launches them.
   logic clk = 0;
   logic rst_n = 0;
   logic hclk = 0;
@@ -66,6 +67,7 @@ module scaler_tb;
   int errors = 0;
   bit judge_clk = 0;
   bit judge_hclk = 0;
+  bit started = 0;
 
   function automatic int unsigned random32();
     prng_state ^= prng_state << 13;
@@ -98,9 +100,7 @@ module scaler_tb;
       finish_run();
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Bench state of the register file and the display
-  // ---------------------------------------------------------------------
+  // register file and display state
 
   reg_image_t reset_regs;
   reg_image_t staged_image;
@@ -130,6 +130,7 @@ module scaler_tb;
 
   longint edge_count = 0;
   longint frame_edge = 0;
+  longint release_edge = 0;
   bit rst_q1 = 0;
   bit rst_q2 = 0;
   bit skip_data = 0;
@@ -162,24 +163,34 @@ module scaler_tb;
     lines_sent[0] = 0;
   endfunction
 
-  // ---------------------------------------------------------------------
-  // clk domain: outputs, GRAM, host beats and the timing controller
-  // ---------------------------------------------------------------------
+  // clk domain monitor
 
+  // A commit that a reset may have cut adds its set as a candidate, or
+  // revives it. The request is synchronized again after rst_n, so a frame
+  // start right after the release may leave the copy to the next one.
   function automatic void start_frame();
+    bit known = 0;
     if (armed == SURE) begin
       clear_candidates(armed_image);
-    end else if (armed == MAYBE && candidate_count < CANDIDATES) begin
-      candidate_image[candidate_count] = armed_image;
-      candidate_alive[candidate_count] = 1;
-      candidate_count++;
+    end else if (armed == MAYBE) begin
+      for (int c = 0; c < candidate_count; c++)
+        if (candidate_image[c] == armed_image) begin
+          candidate_alive[c] = 1;
+          known = 1;
+        end
+      if (!known && candidate_count < CANDIDATES) begin
+        candidate_image[candidate_count] = armed_image;
+        candidate_alive[candidate_count] = 1;
+        candidate_count++;
+      end
     end
     if (armed != NONE) begin
-      underrun_state = 0;
+      underrun_state = skip_data || underrun_state != NONE ? MAYBE : NONE;
       if (pending_state == SURE)
         pending_state = MAYBE;
     end
-    armed = NONE;
+    if (armed == SURE || edge_count - release_edge >= 8)
+      armed = NONE;
     for (int c = 0; c < candidate_count; c++) begin
       frame_on[c] = candidate_image[c][CTRL][0];
       lines_sent[c] = 0;
@@ -209,10 +220,10 @@ module scaler_tb;
       line_start_edge[c] = edge_count;
       line_beats[c] = beats;
       for (int k = 0; k < beats; k++) begin
-        int n = region_of(4 * k, line_y[c]);
+        int n = beat_window(line_y[c], k);
         line_data[c][k] = output_beat(line_y[c], k);
-        line_native[c][k] = n >= 0 && region_native[n];
-        line_native_address[c][k] = line_native[c][k] ? native_address(n, 4 * k, line_y[c]) : '0;
+        line_native[c][k] = n >= 0;
+        line_native_address[c][k] = n >= 0 ? native_address(n, 4 * k, line_y[c]) : '0;
       end
     end
   endfunction
@@ -282,6 +293,8 @@ module scaler_tb;
     if (alive == 0 && candidate_count > 1) begin
       fail($sformatf("bus matches none of the %0d register sets it may show: valid %b last %b data %030h",
                      candidate_count, sd_valid, sd_line, sd_data));
+      for (int c = 0; c < candidate_count; c++)
+        $display("  set %0d: enable %b, line %0d open %b, %0d lines sent", c, candidate_image[c][CTRL][0], line_y[c], line_open[c], lines_sent[c]);
       clear_candidates(candidate_image[0]);
     end
   endfunction
@@ -305,20 +318,21 @@ module scaler_tb;
     end
   endfunction
 
-  function automatic void serve_gram();
+  task automatic serve_gram(bit judge);
     if (gram_rd_en === 1'b1)
-      gram_rd_data <= gram[gram_rd_addr];
+      gram_rd_data <= #1 gram[gram_rd_addr];
     else
-      gram_rd_data <= {random32(), random32(), random32(), random32()};
+      gram_rd_data <= #1 {random32(), random32(), random32(), random32()};
     if (gram_wr_en === 1'b1) begin
-      string message = host_match(gram_wr_addr, gram_wr_mask, gram_wr_data);
+      string message;
+      message = judge ? host_match(gram_wr_addr, gram_wr_mask, gram_wr_data) : "";
       if (message != "")
         fail(message);
       for (int p = 0; p < 4; p++)
         if (gram_wr_mask[p])
           gram[gram_wr_addr][lane_offset(p) +: 30] = gram_wr_data[lane_offset(p) +: 30];
     end
-  endfunction
+  endtask
 
   function automatic void reset_clk_model();
     if (armed != NONE || pending_state != NONE)
@@ -348,7 +362,7 @@ module scaler_tb;
       end
     end
 
-    serve_gram();
+    serve_gram(judge_clk && !in_reset);
 
     if (judge_clk && !in_reset && host_valid && host_ready === 1'b1) begin
       host_beat(host_cmd, host_data);
@@ -366,13 +380,13 @@ module scaler_tb;
     if (resetting)
       reset_clk_model();
 
+    if (in_reset && rst_q1)
+      release_edge = edge_count;
     rst_q2 = rst_q1;
     rst_q1 = rst_n;
   end
 
-  // ---------------------------------------------------------------------
-  // Host stream driver with random gaps
-  // ---------------------------------------------------------------------
+  // host stream driver
 
   typedef struct packed {
     bit [1:0] command;
@@ -397,13 +411,13 @@ module scaler_tb;
       void'(host_queue.pop_front());
     if (!host_valid || taken) begin
       if (host_queue.size() > 0 && random_range(0, 99) >= host_gap) begin
-        host_valid <= 1;
-        host_cmd <= host_queue[0].command;
-        host_data <= host_queue[0].data;
+        host_valid <= #1 1;
+        host_cmd <= #1 host_queue[0].command;
+        host_data <= #1 host_queue[0].data;
       end else begin
-        host_valid <= 0;
-        host_cmd <= 2'(random32());
-        host_data <= 120'({random32(), random32(), random32(), random32()});
+        host_valid <= #1 0;
+        host_cmd <= #1 2'(random32());
+        host_data <= #1 120'({random32(), random32(), random32(), random32()});
       end
     end
   end
@@ -419,9 +433,7 @@ module scaler_tb;
       fail($sformatf("host stream stuck: %0d beats unsent, %0d pixels unwritten", host_queue.size(), host_expect.size()));
   endtask
 
-  // ---------------------------------------------------------------------
   // AHB-Lite master
-  // ---------------------------------------------------------------------
 
   typedef struct packed {
     bit other;
@@ -503,6 +515,8 @@ module scaler_tb;
       expect_value[0] = pending_state == SURE;
       if (underrun_state != MAYBE)
         expect_mask[1] = 1;
+      else if (!data[1] && !skip_data)
+        underrun_state = NONE;
       expect_value[1] = underrun_state == SURE;
     end
     if ((data & expect_mask) !== (expect_value & expect_mask))
@@ -510,13 +524,13 @@ module scaler_tb;
     ahb_reads.push_back(data);
   endfunction
 
-  function automatic void drive_address(bit valid, ahb_op_t op);
-    hsel <= valid && !op.other;
-    htrans <= valid ? op.trans : 2'b00;
-    haddr <= valid ? op.address : 12'(random32());
-    hwrite <= valid ? op.write : 1'(random32());
-    hsize <= valid ? op.size : 3'(random32());
-  endfunction
+  task automatic drive_address(bit valid, ahb_op_t op);
+    hsel <= #1 valid && !op.other;
+    htrans <= #1 valid ? op.trans : 2'b00;
+    haddr <= #1 valid ? op.address : 12'(random32());
+    hwrite <= #1 valid ? op.write : 1'(random32());
+    hsize <= #1 valid ? op.size : 3'(random32());
+  endtask
 
   // Runs the queued transfers back to back, starting right after an hclk
   // edge. A reset ends the sequence and drops what is in flight.
@@ -581,7 +595,7 @@ module scaler_tb;
         data_cycles = 0;
         error_seen = 0;
         data_expect = expected_response(data_op);
-        hwdata <= data_valid && data_op.write && !data_op.other ? data_op.data : random32();
+        hwdata <= #1 data_valid && data_op.write && !data_op.other ? data_op.data : random32();
         stall_left = int'(data_op.stall);
         address_valid = ahb_ops.size() > 0;
         address_op = address_valid ? ahb_ops.pop_front() : '0;
@@ -591,13 +605,13 @@ module scaler_tb;
       end
 
       // other slave's wait states
-      other_phase <= data_valid && data_op.other;
-      other_ready <= !(data_valid && data_op.other && stall_left > 0);
+      other_phase <= #1 data_valid && data_op.other;
+      other_ready <= #1 !(data_valid && data_op.other && stall_left > 0);
     end
 
     drive_address(0, '0);
-    other_phase <= 0;
-    other_ready <= 1;
+    other_phase <= #1 0;
+    other_ready <= #1 1;
     ahb_busy = 0;
   endtask
 
@@ -636,9 +650,7 @@ module scaler_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Software: configuration, commit and frames
-  // ---------------------------------------------------------------------
+  // configuration and frames
 
   task automatic write_image(input reg_image_t image);
     for (int index = 0; index < REG_WORDS; index++)
@@ -674,18 +686,18 @@ module scaler_tb;
 
   task automatic run_lines(int count, int period);
     for (int l = 0; l < count; l++) begin
-      tcon_line_start <= 1;
+      tcon_line_start <= #1 1;
       @(posedge clk);
-      tcon_line_start <= 0;
+      tcon_line_start <= #1 0;
       repeat (period - 1) @(posedge clk);
     end
   endtask
 
   task automatic pulse_frame();
     @(posedge clk);
-    tcon_frame_start <= 1;
+    tcon_frame_start <= #1 1;
     @(posedge clk);
-    tcon_frame_start <= 0;
+    tcon_frame_start <= #1 0;
   endtask
 
   task automatic run_frame(int lines, int period, int lead = 700);
@@ -694,7 +706,7 @@ module scaler_tb;
     run_lines(lines, period);
   endtask
 
-  // A frame that applies a commit, with the pending flag checked afterwards.
+  // commit, frame and pending check
   task automatic show(input reg_image_t image, int period, int lines = -1);
     configure(image);
     fork
@@ -716,9 +728,7 @@ module scaler_tb;
     return width / 4 + 16;
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Register images and GRAM contents
-  // ---------------------------------------------------------------------
+  // register images and GRAM
 
   function automatic void image_base(int width, int height, int stride = -1);
     reset_image(build);
@@ -766,42 +776,43 @@ module scaler_tb;
     return {value, value, value};
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------
+  // resets
 
   task automatic reset_all();
-    rst_n <= 0;
-    hresetn <= 0;
+    rst_n <= #1 0;
+    hresetn <= #1 0;
     wait_clk(3);
     judge_clk = 1;
-    wait_clk(5);
-    @(posedge hclk);
-    @(posedge hclk);
-    rst_n <= 1;
-    hresetn <= 1;
+    repeat (10) @(posedge hclk);
+    rst_n <= #1 1;
+    hresetn <= #1 1;
     judge_hclk = 1;
     wait_clk(4);
   endtask
 
   task automatic clk_reset(int cycles);
     @(posedge clk);
-    rst_n <= 0;
+    rst_n <= #1 0;
     wait_clk(cycles);
-    rst_n <= 1;
+    rst_n <= #1 1;
   endtask
 
   // Asserted at a clk edge, so asynchronously to hclk, and released on hclk.
   task automatic bus_reset(int cycles);
     @(posedge clk);
-    hresetn <= 0;
+    hresetn <= #1 0;
     repeat (cycles) @(posedge hclk);
-    hresetn <= 1;
+    hresetn <= #1 1;
   endtask
 
-  // ---------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------
+  // runs
+
+  function automatic int alive_count();
+    int alive = 0;
+    for (int c = 0; c < candidate_count; c++)
+      alive += candidate_alive[c];
+    return alive;
+  endfunction
 
   function automatic void resolve();
     int alive = 0;
@@ -816,8 +827,8 @@ module scaler_tb;
     clear_candidates(candidate_image[keep]);
   endfunction
 
-  // Every four consecutive lines must leave two low-resolution rows of read
-  // slots plus the fetch overhead.
+  // Four lines consume two low-resolution rows, so we keep WIDTH / 4 + 32 free
+  // read slots in every four consecutive lines, not WIDTH / 8 + 32.
   function automatic int fill_period(int width, int height, int period);
     load_config(build);
     for (int y = 0; y + 3 < height; y++) begin
@@ -836,7 +847,7 @@ module scaler_tb;
       host_pixels({random_pixel(), random_pixel(), random_pixel(), random_pixel()});
   endtask
 
-  // sustained workload at the 144 Hz line period
+  // sustained 144 Hz workload
   task automatic test_workload();
     image_base(1080, 12);
     image_region(0, 1, 0, 256, 2, 8, NATIVE, 64);
@@ -859,7 +870,7 @@ module scaler_tb;
       fail($sformatf("latency from %0d to %0d cycles, expected 10", latency_min, latency_max));
   endtask
 
-  // column clamps at both ends of lines and row clamps at both ends of frames
+  // column and row clamps
   task automatic test_edges();
     int widths [6] = '{8, 16, 24, 40, 72, 1080};
     int heights [6] = '{2, 6, 4, 10, 8, 4};
@@ -878,7 +889,7 @@ module scaler_tb;
     end
   endtask
 
-  // sixteen native windows across a band of full-width lines
+  // sixteen native windows
   task automatic test_native16();
     image_base(1080, 16);
     for (int n = 0; n < 8; n++)
@@ -888,7 +899,7 @@ module scaler_tb;
     show(build, 347);
   endtask
 
-  // ramps and one-pixel lines against random filters
+  // edge directions
   function automatic bit [29:0] pattern_pixel(int kind, int i, int j, int flip);
     int u = flip[0] ? 31 - i : i;
     int v = flip[1] ? 7 - j : j;
@@ -916,7 +927,7 @@ module scaler_tb;
     end
   endtask
 
-  // first line exactly 700 cycles after the frame start, from reset
+  // 700-cycle start from reset
   task automatic test_reset700();
     image_base(1080, 8);
     image_region(0, 1, 0, 540, 0, 4, NATIVE, 135);
@@ -928,7 +939,7 @@ module scaler_tb;
     show(build, 286, 6);
   endtask
 
-  // hresetn in every phase of a commit
+  // hresetn across a commit
   task automatic test_commit_reset();
     reg_image_t first_set;
     reg_image_t second_set;
@@ -945,7 +956,7 @@ module scaler_tb;
     show(first_set, min_period(24));
 
     for (int s = 0; s < 32; s++) begin
-      if (s % 2 == 0)
+      if (candidate_image[0] == first_set)
         write_image(second_set);
       else
         write_image(first_set);
@@ -957,9 +968,9 @@ module scaler_tb;
         end
         begin
           wait_clk(s);
-          hresetn <= 0;
+          hresetn <= #1 0;
           repeat (8) @(posedge hclk);
-          hresetn <= 1;
+          hresetn <= #1 1;
           ahb_ops.push_back(ahb_op(0, 12'(4 * GEOMETRY), 0));
           ahb_ops.push_back(ahb_op(1, 12'(4 * EDGE), 7));
           ahb_ops.push_back(ahb_op(0, 12'(4 * EDGE), 0));
@@ -971,13 +982,13 @@ module scaler_tb;
     end
   endtask
 
-  // each reset alone and both together in mid-traffic, and swept over a commit
+  // resets in mid-traffic
   task automatic sweep_clk_reset(int step, bit both, input reg_image_t set_a, input reg_image_t set_b);
     for (int s = 0; s < 32; s += step) begin
-      if ((s / step) % 2 == 0)
-        write_image(set_b);
-      else
+      if (candidate_image[0] == set_b)
         write_image(set_a);
+      else
+        write_image(set_b);
       ahb_write(4 * COMMIT, 1);
       fork
         begin
@@ -999,7 +1010,7 @@ module scaler_tb;
           join
         end
       join
-      if (candidate_count > 1 || armed != NONE)
+      if (alive_count() > 1 || armed != NONE)
         run_frame(2, min_period(24));
       resolve();
       wait_commit_done();
@@ -1079,7 +1090,7 @@ module scaler_tb;
     show(second_set, min_period(24));
   endtask
 
-  // register file: read-back, responses and bus corners
+  // register file and bus
   task automatic test_ahb();
     bit [31:0] values [REG_WORDS];
 
@@ -1177,7 +1188,7 @@ module scaler_tb;
     join
   endtask
 
-  // host formatter: narrow windows at every alignment, edges and wrap
+  // host formatter
   task automatic test_host();
     int widths [5] = '{1, 2, 3, 5, 6};
     int heights [5] = '{5, 3, 3, 2, 2};
@@ -1236,7 +1247,7 @@ module scaler_tb;
     show(build, min_period(64));
   endtask
 
-  // random images, regions and filters over several frames
+  // random frames
   task automatic test_random();
     for (int f = 0; f < 4; f++) begin
       int width = 8 * random_range(1, 40);
@@ -1261,12 +1272,12 @@ module scaler_tb;
     end
   endtask
 
-  // the timing controller's rules: ignored line starts, underrun, ENABLE
+  // timing controller rules
   task automatic run_schedule(const ref int gaps [$]);
     foreach (gaps[g]) begin
-      tcon_line_start <= 1;
+      tcon_line_start <= #1 1;
       @(posedge clk);
-      tcon_line_start <= 0;
+      tcon_line_start <= #1 0;
       repeat (gaps[g] - 1) @(posedge clk);
     end
   endtask
@@ -1337,7 +1348,7 @@ module scaler_tb;
     show(build, 32);
   endtask
 
-  // lines at the shortest period the fill allows, with native bands
+  // shortest fill period
   task automatic test_slots();
     image_base(256, 24);
     image_region(0, 1, 0, 256, 4, 20, NATIVE, 64);
@@ -1371,11 +1382,34 @@ module scaler_tb;
     endcase
   endtask
 
+  // clocks and watchdog
+  initial begin
+    wait (started);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #(hclk_phase);
+    forever begin
+      #10.0;
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #2ms;
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
   initial begin
     int seed;
-    int unsigned limit_us;
     seed = 1;
-    limit_us = 2000;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1392,25 +1426,7 @@ module scaler_tb;
     host_reset();
     gram_random();
 
-    fork
-      forever begin
-        #(clk_period / 2.0);
-        clk = ~clk;
-      end
-      begin
-        #(hclk_phase);
-        forever begin
-          #10.0;
-          hclk = ~hclk;
-        end
-      end
-      begin
-        #(limit_us * 1000.0);
-        fail("watchdog: the run did not finish");
-        finish_run();
-      end
-    join_none
-
+    started = 1;
     $display("run %s, hclk phase %.3f ns", test_name, hclk_phase);
     reset_all();
     run_test(test_name);
