@@ -29,6 +29,12 @@ PLACE_SETTINGS = SRAM_CLOCK_ADVANCE SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_CHAI
 CTS_SETTINGS = SRAM_CLOCK_ADVANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_HCLK_DELAY_CELL \
     CTS_HCLK_LAG
 CTS_REPAIR_SETTINGS = SHIFT_SDC_FILE SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN
+GLOBAL_ROUTE_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+    ROUTING_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS
+DETAIL_ROUTE_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FILL_SETTINGS = SHIFT_SDC_FILE FILL_CONFIG
+FINAL_SETTINGS = SHIFT_SDC_FILE RCX_RULES
+GDS_SETTINGS = PLATFORM_DIR LAYOUT_TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES
 
 # A stage runs again when the checksums of its files or the values of its settings change, not their
 # dates. Each stage keeps a list of both, and the list is written only when it differs.
@@ -45,8 +51,9 @@ define run_stage
 	@cat $(PNR_DIR)/$(1).time
 endef
 
-.PHONY: layout floorplan scan_swap pdn global_place place place_image early_place cts FORCE
-layout: cts place_image
+.PHONY: layout floorplan scan_swap pdn global_place place place_image early_place cts global_route \
+    detail_route fill final gds FORCE
+layout: gds place_image
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 scan_swap: $(PNR_DIR)/2_2_scan.odb
 pdn: $(PNR_DIR)/2_3_pdn.odb
@@ -54,6 +61,11 @@ global_place: $(PNR_DIR)/3_1_global.odb
 place: $(PNR_DIR)/3_place.odb
 place_image: $(PNR_DIR)/place.png
 cts: $(PNR_DIR)/4_cts.odb
+global_route: $(PNR_DIR)/5_1_grt.odb
+detail_route: $(PNR_DIR)/5_2_route.odb
+fill: $(PNR_DIR)/6_1_fill.odb
+final: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
 FORCE:
 
 $(PNR_DIR)/2_1_floorplan.inputs: flow/floorplan.tcl flow/load.tcl $(SYNTH_NETLIST_FILES) $(SDC_FILE) FORCE
@@ -91,6 +103,37 @@ $(PNR_DIR)/4_cts.inputs: flow/cts_repair.tcl flow/load.tcl $(PNR_DIR)/4_1_cts.od
 	$(call stage_inputs,$(KIT_SETTINGS) $(CTS_REPAIR_SETTINGS))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.inputs
 	$(call run_stage,4_cts,flow/cts_repair.tcl)
+
+$(PNR_DIR)/5_1_grt.inputs: flow/route_global.tcl flow/load.tcl $(PNR_DIR)/4_cts.odb $(SDC_FILE) \
+    $(SHIFT_SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(GLOBAL_ROUTE_SETTINGS))
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_1_grt.inputs
+	$(call run_stage,5_1_grt,flow/route_global.tcl)
+
+$(PNR_DIR)/5_2_route.inputs: flow/route_detail.tcl flow/load.tcl $(PNR_DIR)/5_1_grt.odb $(SDC_FILE) \
+    $(SHIFT_SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(DETAIL_ROUTE_SETTINGS))
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.inputs
+	$(call run_stage,5_2_route,flow/route_detail.tcl)
+
+$(PNR_DIR)/6_1_fill.inputs: flow/fill.tcl flow/load.tcl $(PNR_DIR)/5_2_route.odb $(SDC_FILE) \
+    $(SHIFT_SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(FILL_SETTINGS))
+$(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/6_1_fill.inputs
+	$(call run_stage,6_1_fill,flow/fill.tcl)
+
+$(PNR_DIR)/6_final.inputs: flow/final.tcl flow/load.tcl $(PNR_DIR)/6_1_fill.odb $(SDC_FILE) \
+    $(SHIFT_SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(FINAL_SETTINGS))
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.inputs
+	$(call run_stage,6_final,flow/final.tcl)
+
+$(PNR_DIR)/6_final.gds.inputs: flow/merge_gds.py $(PNR_DIR)/6_final.odb FORCE
+	$(call stage_inputs,$(GDS_SETTINGS))
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.gds.inputs
+	@echo "layout: 6_final.gds"
+	@python3 flow/merge_gds.py $(PNR_DIR)/6_final.def $@ > $(PNR_DIR)/6_final_gds.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/6_final_gds.log; exit 1; }
 
 # The picture is drawn by OpenROAD from the DEF, since laypnr draws none and OpenROAD can't read its
 # database.

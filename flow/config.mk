@@ -35,8 +35,6 @@ export CORE_MARGIN = 10
 export PLACE_SITE = CoreSite
 export NORTH_BAND = 150
 export MACRO_PLACE_HALO = 8 8
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
@@ -58,3 +56,13 @@ export CTS_MAX_SLEW = 0.12
 export CTS_HCLK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_HCLK_LAG = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MIN_CLOCK_ROUTING_LAYER = Metal3
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# fill
+export FILL_CONFIG = $(PLATFORM_DIR)/fill.json

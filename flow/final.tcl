@@ -1,0 +1,45 @@
+# Extraction, final timing and the views handed on
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 6_1_fill propagated
+
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_sdc $results/6_final.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+# timing by scene
+set summary [open $reports/6_final_summary.rpt w]
+foreach scene {slow fast shift_slow shift_fast} {
+    foreach delay {max min} {
+        set worst 0.0
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0.0] {
+            set slack [expr {[$path slack] * 1e9}]
+            set worst [expr {min($worst, $slack)}]
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+        puts $summary [format "%-10s %-3s worst %8.3f total %10.3f failing %6d" \
+            $scene $delay $worst $total $failing]
+    }
+}
+close $summary
+report_worst_slack -max -digits 3 >> $reports/6_final_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/6_final_summary.rpt
+report_design_area >> $reports/6_final_summary.rpt
+report_clock_latency -digits 3 > $reports/6_final_clocks.rpt
+report_clock_skew -digits 3 >> $reports/6_final_clocks.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 -format full_clock > $reports/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 -format full_clock >> $reports/6_final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+check_antennas -report_file $reports/6_final_antennas.rpt

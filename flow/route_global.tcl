@@ -1,0 +1,39 @@
+# Global routing, repair on routed estimates, filler cells
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 4_cts propagated
+
+# Metal2 is the crowded layer at the pins, so it gets the largest share held back; the upper layers
+# keep most of their tracks.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/5_1_congestion.rpt
+
+# timing repair on routed estimates
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# Filler cells go in before detailed routing, which then sees the rows whole. The kit's decap cells
+# stay out because they break the Metal1 spacing rule beside some cells.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/5_1_grt_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/5_1_grt_summary.rpt
+report_tns -digits 3 >> $reports/5_1_grt_summary.rpt
+report_design_area >> $reports/5_1_grt_summary.rpt
