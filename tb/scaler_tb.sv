@@ -984,6 +984,7 @@ module scaler_tb;
 
   // resets in mid-traffic
   task automatic sweep_clk_reset(int step, bit both, input reg_image_t set_a, input reg_image_t set_b);
+    host_gap = 0;
     for (int s = 0; s < 32; s += step) begin
       if (candidate_image[0] == set_b)
         write_image(set_a);
@@ -1416,6 +1417,8 @@ module scaler_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("seed=%d", seed));
     prng_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
+    foreach (test_name[i])
+      prng_state = (prng_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
     for (int w = 0; w < 8; w++)
       void'(random32());
     hclk_phase = real'(random_range(0, 19999)) / 1000.0;
