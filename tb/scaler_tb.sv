@@ -1,8 +1,8 @@
 // Self-checking testbench of the scaler.
-// The bench drives the host stream, the timing controller and an AHB-Lite
-// master, models the GRAM behind the north port, and compares every cycle of
-// the source-driver bus with the reference model. Each run is chosen by
-// +test=NAME and configures the block through its registers like software.
+// We drive the host stream, the timing controller and an AHB-Lite master,
+// model the GRAM behind the north port, and compare every cycle of the
+// source-driver bus with the reference model. The block is configured through
+// its registers, as software would do it.
 module scaler_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -101,7 +101,6 @@ module scaler_tb;
   endfunction
 
   // register file and display state
-
   reg_image_t reset_regs;
   reg_image_t staged_image;
   reg_image_t armed_image;
@@ -114,6 +113,9 @@ module scaler_tb;
   localparam int SURE = 1;
   localparam int MAYBE = 2;
 
+  // After a reset in the middle of a commit the display may show one of up to
+  // three register sets. We follow each candidate set until the bus rules it
+  // out, and a run fails when none is left.
   int candidate_count = 1;
   reg_image_t candidate_image [CANDIDATES];
   bit candidate_alive [CANDIDATES];
@@ -387,7 +389,6 @@ module scaler_tb;
   end
 
   // host stream driver
-
   typedef struct packed {
     bit [1:0] command;
     bit [119:0] data;
@@ -434,7 +435,6 @@ module scaler_tb;
   endtask
 
   // AHB-Lite master
-
   typedef struct packed {
     bit other;
     bit write;
@@ -450,8 +450,6 @@ module scaler_tb;
   localparam int EITHER = 2;
 
   ahb_op_t ahb_ops [$];
-  bit [31:0] ahb_reads [$];
-  bit ahb_errors [$];
   bit ahb_busy = 0;
   bit [31:0] status_read = 0;
 
@@ -521,7 +519,6 @@ module scaler_tb;
     end
     if ((data & expect_mask) !== (expect_value & expect_mask))
       fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)", op.address, data, expect_value, expect_mask));
-    ahb_reads.push_back(data);
   endfunction
 
   task automatic drive_address(bit valid, ahb_op_t op);
@@ -580,7 +577,6 @@ module scaler_tb;
             complete_write(data_op, error_seen);
           else if (!error_seen)
             complete_read(data_op, hrdata);
-          ahb_errors.push_back(error_seen);
         end
       end else if (hresp !== 1'b0 || hreadyout !== 1'b1) begin
         fail($sformatf("slave not addressed shows hreadyout %b hresp %b", hreadyout, hresp));
@@ -631,7 +627,6 @@ module scaler_tb;
   endtask
 
   task automatic read_status();
-    ahb_reads.delete();
     ahb_read(4 * STATUS);
   endtask
 
@@ -651,7 +646,6 @@ module scaler_tb;
   end
 
   // configuration and frames
-
   task automatic write_image(input reg_image_t image);
     for (int index = 0; index < REG_WORDS; index++)
       if (is_staged(index) && (image[index] & read_mask(index)) != staged_image[index])
@@ -729,7 +723,6 @@ module scaler_tb;
   endfunction
 
   // register images and GRAM
-
   function automatic void image_base(int width, int height, int stride = -1);
     reset_image(build);
     build[CTRL] = 1;
@@ -777,7 +770,6 @@ module scaler_tb;
   endfunction
 
   // resets
-
   task automatic reset_all();
     rst_n <= #1 0;
     hresetn <= #1 0;
@@ -806,7 +798,6 @@ module scaler_tb;
   endtask
 
   // runs
-
   function automatic int alive_count();
     int alive = 0;
     for (int c = 0; c < candidate_count; c++)
