@@ -47,7 +47,7 @@ endef
 define run_stage
 	@echo "layout: $(1)"
 	@/usr/bin/time -f '$(1) %e s' -o $(PNR_DIR)/$(1).time $(PNR) -log $(PNR_DIR)/$(1).log $(2) > /dev/null \
-	    || { tail -n 20 $(PNR_DIR)/$(1).log; exit 1; }
+	    || { rm -f $(PNR_DIR)/$(1).odb; tail -n 20 $(PNR_DIR)/$(1).log; exit 1; }
 	@cat $(PNR_DIR)/$(1).time
 endef
 
@@ -135,8 +135,8 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.gds.inputs
 	@python3 flow/merge_gds.py $(PNR_DIR)/6_final.def $@ > $(PNR_DIR)/6_final_gds.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/6_final_gds.log; exit 1; }
 
-# The picture is drawn by OpenROAD from the DEF, since laypnr draws none and OpenROAD can't read its
-# database.
+# The picture is drawn by OpenROAD from the DEF, since the router draws none and OpenROAD can't read
+# the router's database.
 $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/image.tcl
 	IMAGE_DEF=$(PNR_DIR)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(PNR_DIR)/place_image.log 2>&1 \

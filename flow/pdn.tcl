@@ -28,9 +28,9 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.16
 
 # The rails climb straight to TopMetal1. Metal5 straps over the cells would run parallel to the rails
-# and carry none of their current, and pdngen could then no longer stack vias from the rails within
-# 8 um of them (PDN-0179), so Metal5 carries supply only over the SRAMs. The stacks are held to four
-# cuts across, so that each strap closes about four Metal2 and Metal4 tracks, not the twenty under it.
+# and carry none of their current, and pdngen could then stack no vias from the rails within 8 um of
+# them, so Metal5 carries supply only over the SRAMs. The stacks are held to four cuts across, so
+# that each strap closes about four Metal2 and Metal4 tracks instead of the twenty under it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch \
