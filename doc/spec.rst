@@ -160,15 +160,19 @@ Rules for the timing controller:
 * Line starts after the frame's ``HEIGHT``-th, and all line starts while
   ``ENABLE`` is 0 or before the first frame start after reset, are ignored.
 * For the fill to keep up, every four consecutive lines must leave at least
-  ``WIDTH / 8 + 32`` read slots that no native beat takes. The 144 Hz timing
-  (347-cycle lines, 100 lines of vertical blanking) meets this for any region
-  table: a fully native line at full width leaves 77 slots.
+  ``WIDTH / 4 + 32`` read slots that no native beat takes, because four lines
+  consume two low-resolution rows of ``WIDTH / 8`` words each. The 144 Hz
+  timing (347-cycle lines, 100 lines of vertical blanking) meets this for any
+  region table: a fully native line at full width leaves 77 slots, so four
+  lines leave 308 against 302 needed.
 
 At frame start the committed register set is applied (see configuration), the
 line buffers restart, and rows 0 to 2 of the low-resolution plane are fetched
-before the first line. When a line start finds a row of its window not yet
-fetched, the line is still sent on time from whatever the buffer holds, and
-``STATUS.UNDERRUN`` is set.
+before the first line. When a line start finds its window not yet preloaded
+(a row of it not fetched, or completed less than about three cycles before),
+the line is still sent on time, with the window's previous contents and no
+line-buffer reads, and ``STATUS.UNDERRUN`` is set. The fill carries on
+undisturbed, so the next lines recover.
 
 GRAM port
 ---------
