@@ -902,7 +902,9 @@ module scaler_tb;
       4: return grey((u - v + 32) % 8 == 0 ? 1023 : 0);
       5: return grey(u == 17 || v == 3 ? 900 : 100);
       6: return grey((u + v) * 26);
-      default: return random_pixel();
+      7: return random_pixel();
+      8: return grey(600);
+      default: return (u + v) % 2 == 0 ? 30'h3fff_ffff : {10'd0, 10'd1023, 10'd0};
     endcase
   endfunction
 
@@ -913,7 +915,7 @@ module scaler_tb;
       build[EDGE] = f == 1 ? 0 : f == 2 ? 15 : random_range(1, 14);
       for (int j = 0; j < 8; j++)
         for (int i = 0; i < 32; i++)
-          put_pixel(PLANE, 8, i, j, pattern_pixel((i / 8 + 4 * (f % 2) + f / 2) % 8, i, j, f));
+          put_pixel(PLANE, 8, i, j, pattern_pixel((i / 8 + 4 * f) % 10, i, j, f));
       show(build, min_period(64));
     end
   endtask
@@ -1044,8 +1046,12 @@ module scaler_tb;
     fork
       run_frame(6, min_period(24));
       begin
-        for (int r = 0; r < 40; r++)
-          ahb_ops.push_back(ahb_op(r % 3 != 2, 12'(4 * (COEF + r % 16)), random32()));
+        for (int r = 0; r < 40; r++) begin
+          ahb_op_t op = ahb_op(r % 3 != 2, 12'(4 * (COEF + r % 16)), random32());
+          if (r % 5 == 4)
+            op.size = 3'd1;
+          ahb_ops.push_back(op);
+        end
         ahb_run();
       end
       begin
@@ -1426,6 +1432,8 @@ module scaler_tb;
     run_test(test_name);
     $display("FIGURE cycles %0d", edge_count);
     $display("lines checked %0d", lines_checked);
+    if (lines_checked == 0)
+      fail("no line was checked");
     finish_run();
   end
 
