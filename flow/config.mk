@@ -45,14 +45,18 @@ export SCAN_GATE_CELL = sg13g2_and2_1
 
 # placement
 export PLACE_DENSITY = 0.70
+export PORT_BUFFER_CELL = sg13g2_buf_4
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SRAM_CLOCK_ADVANCE = 1.0
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_MAX_SLEW = 0.12
+export CTS_ROOT_CELL = sg13g2_buf_16
 export CTS_HCLK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_HCLK_LAG = 0.3
 export HOLD_SLACK_MARGIN = 0.1

@@ -29,10 +29,15 @@ proc mean_clock_arrival {clock} {
     expr {$total / $count}
 }
 
+# The tree may hang several branches straight on the port, so one root buffer is put in first: the
+# delay cells go behind it, and the port drives a buffer of its own as every port must.
 estimate_parasitics -placement
+set hclk_root [insert_buffer -net [get_nets -of_objects [get_ports hclk]] -buffer_cell $::env(CTS_ROOT_CELL) \
+    -buffer_name hclk_root -net_name hclk_root]
+set hclk_root_net [get_nets -of_objects [get_pins -of_objects $hclk_root -filter "direction == output"]]
 set delay_cells 0
 while {[mean_clock_arrival hclk] < [mean_clock_arrival clk] + $::env(CTS_HCLK_LAG)} {
-    insert_buffer -net [get_nets -of_objects [get_ports hclk]] -buffer_cell $::env(CTS_HCLK_DELAY_CELL) \
+    insert_buffer -net $hclk_root_net -buffer_cell $::env(CTS_HCLK_DELAY_CELL) \
         -buffer_name hclk_delay -net_name hclk_delay
     estimate_parasitics -placement
     incr delay_cells

@@ -7,10 +7,20 @@ set_sram_clock_advance
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# port buffers
+# Every port that switches gets a buffer of its own. The test ports are constant in the function,
+# so buffer_ports passes over them, and they are buffered one by one.
+buffer_ports -inputs -outputs
+foreach port [get_ports {scan_in* scan_out* scan_en test_mode}] {
+    set name [string map {[ _ ] ""} [get_name $port]]
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::env(PORT_BUFFER_CELL) \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
 # electrical repair
 # The constraints hold scan_en at 0, and repair passes over nets under case analysis unless told
 # otherwise. scan_en reaches every flop and clock gate, so its tree is built here and checked.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts "placement: scan_en port drives $scan_enable_loads pins"
@@ -25,13 +35,25 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 detailed_placement
 check_placement
 
+# The port buffers keep their cells from here on. Hold repair would otherwise turn them into delay
+# cells, which no longer count as a port's buffer.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # scan chain trace
 # Each chain is followed from its scan input through the SCD pins to its gate at the scan output,
 # through any buffers and inverters that repair put in, and every scan flop must be met exactly once.
 proc next_scan_pin {net gate_name} {
     set scan_pins {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
         set next_nets {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
