@@ -44,3 +44,9 @@ $(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove
 # Each stage script runs in a session of its own, on three threads at most.
 PNR_THREADS ?= 3
 PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
+
+# simulation checks
+# Four states from X and untimed, with the SRAM's functional model.
+CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 3 --build-threads 3 --seed 1
+SCAN_SHIFT_SIM = $(CHECK_SIM) --top scan_shift_tb
+XCHECK_SIM = $(CHECK_SIM) --top xcheck_tb
