@@ -1,0 +1,19 @@
+# Simulation checks of the final netlist
+
+SIM_DIR = $(BUILD_DIR)/simchk
+SIM_NETLIST = $(PNR_DIR)/6_final.v
+SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(SIM_KIT)/sg13g2_sram/verilog/$(LINE_BUFFER_MACRO).v
+
+# The final netlist is written with the final database, so both checks follow that stage.
+.PHONY: scan_shift xcheck
+scan_shift: $(PNR_DIR)/6_final.odb
+	SIMULATE="$(SCAN_SHIFT_SIM)" MODELS="$(SIM_MODELS)" \
+	    scripts/scan_shift/run.sh $(SIM_NETLIST) $(SIM_DIR)/scan_shift
+
+xcheck: $(PNR_DIR)/6_final.odb
+	SIMULATE="$(XCHECK_SIM)" MODELS="$(SIM_MODELS)" RTL_FILES="$(RTL_FILES)" \
+	    scripts/xcheck/run.sh $(SIM_NETLIST) $(SIM_DIR)/xcheck
