@@ -45,10 +45,11 @@ export SCAN_GATE_CELL = sg13g2_and2_1
 
 # placement
 export PLACE_DENSITY = 0.70
+export RESET_SYNC_REGION = 40
 export PORT_BUFFER_CELL = sg13g2_buf_4
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
-export SRAM_CLOCK_ADVANCE = 1.0
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+export SRAM_CLOCK_ADVANCE = 1.2
 export SETUP_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
@@ -67,6 +68,8 @@ export MAX_ROUTING_LAYER = Metal5
 export MIN_CLOCK_ROUTING_LAYER = Metal3
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ROUTED_SETUP_MARGIN = 0.2
+export ROUTED_HOLD_MARGIN = 0.05
 
 # fill
 export FILL_CONFIG = $(PLATFORM_DIR)/fill.json

@@ -9,12 +9,14 @@ estimate_parasitics -placement
 
 # port buffers
 # Every port that switches gets a buffer of its own. The test ports are constant in the function,
-# so buffer_ports passes over them, and they are buffered one by one.
+# so buffer_ports passes over them, and they are buffered one by one. Repair would take those
+# buffers out again as it sees no timing on them, so they are held at once.
 buffer_ports -inputs -outputs
 foreach port [get_ports {scan_in* scan_out* scan_en test_mode}] {
     set name [string map {[ _ ] ""} [get_name $port]]
-    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::env(PORT_BUFFER_CELL) \
-        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::env(PORT_BUFFER_CELL) \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered]
+    set_dont_touch $buffer
 }
 
 # electrical repair

@@ -4,10 +4,27 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 2_3_pdn
 set_sram_clock_advance
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# reset synchronizer at the core centre
+# Its output resets every clk flop, over 15,000 of them, and its recovery paths were the longest in
+# the block when it sat by the rst_n pin at the east edge. From the centre its tree spans half the die.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set half [expr {int($::env(RESET_SYNC_REGION) * $dbu / 2)}]
+set region [odb::dbRegion_create $block reset_sync]
+odb::dbBox_create $region [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
+    [expr {$centre_x + $half}] [expr {$centre_y + $half}]
+set group [odb::dbGroup_create $region reset_sync]
+foreach inst [$block getInsts] {
+    if {[string match "u_reset_sync.*" [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # clock domain of each scan flop
 set domain [register_clocks]
