@@ -1,0 +1,44 @@
+# Layout checks
+
+LAYCHK_DIR := $(BUILD_DIR)/laychk
+FLOORPLAN_DESIGN ?= $(PNR_DIR)/2_1_floorplan.odb
+PLACED_DESIGN ?= $(PNR_DIR)/3_place.odb
+ROUTED_DESIGN ?= $(PNR_DIR)/6_final.odb
+ROUTED_SPEF ?= $(PNR_DIR)/6_final.spef
+FINAL_GDS ?= $(PNR_DIR)/6_final.gds
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The checks read the layout as it stands and never rebuild it, so they name no layout file as a
+# prerequisite. A missing file fails the check instead.
+.PHONY: floorplan_check stage_slack tm2_check layout_figures
+
+# Each check writes its items to a report beside the session log. It passes only when the session
+# ends well and the report's last line is its own PASS, so a session that stops early fails.
+define run_check
+	@mkdir -p $(LAYCHK_DIR)
+	@rm -f $(LAYCHK_DIR)/$(1).rpt
+	@CHECK_REPORT=$(LAYCHK_DIR)/$(1).rpt $(2) > $(LAYCHK_DIR)/$(1).log 2>&1; status=$$?; \
+	    touch $(LAYCHK_DIR)/$(1).rpt; cat $(LAYCHK_DIR)/$(1).rpt; \
+	    if ! tail -n 1 $(LAYCHK_DIR)/$(1).rpt | grep -qE ': (PASS|FAIL)'; then \
+	        tail -n 5 $(LAYCHK_DIR)/$(1).log; echo "$(1): FAIL, the session stopped early"; exit 1; \
+	    fi; \
+	    tail -n 1 $(LAYCHK_DIR)/$(1).rpt | grep -q ': PASS$$' && [ $$status -eq 0 ]
+endef
+
+floorplan_check:
+	$(call run_check,floorplan_check,FLOORPLAN_DESIGN=$(FLOORPLAN_DESIGN) PLACED_DESIGN=$(PLACED_DESIGN) \
+	    $(PNR) scripts/layout_checks/floorplan_check.tcl)
+
+stage_slack:
+	$(call run_check,stage_slack,ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) \
+	    $(PNR) scripts/layout_checks/stage_slack.tcl)
+
+tm2_check:
+	$(call run_check,tm2_check,$(CHECK_PYTHON) scripts/layout_checks/tm2_check.py $(FINAL_GDS) $(DESIGN_NAME))
+
+# Pin arrivals are read at one corner a session.
+layout_figures:
+	$(call run_check,layout_figures_slow,CORNER=slow ROUTED_DESIGN=$(ROUTED_DESIGN) \
+	    $(PNR) scripts/layout_checks/layout_figures.tcl)
+	$(call run_check,layout_figures_fast,CORNER=fast ROUTED_DESIGN=$(ROUTED_DESIGN) \
+	    $(PNR) scripts/layout_checks/layout_figures.tcl)
