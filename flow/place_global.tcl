@@ -45,15 +45,16 @@ foreach inst [$block getInsts] {
 
 # synchronizer stages
 # A first stage is a flop whose data comes straight from a port or from a flop of the other clock,
-# and whose output goes to one flop of its own clock alone, through buffers at most. It is stitched
-# right ahead of that second stage, so that its output reaches nothing new and no chain ends on it.
+# and whose output goes to one flop of its own clock alone. Buffers and inverters may stand between,
+# and placement strings dozens of them along a long wire such as rst_n. The first stage is stitched
+# right ahead of its second stage, so that its output reaches nothing new and no chain ends on it.
 proc is_buffer {inst} {
     regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
 }
 
 proc data_source {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
             return port
         }
@@ -75,7 +76,7 @@ proc data_source {iterm} {
 
 proc data_load {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
         set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
         if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
             return ""
@@ -110,6 +111,9 @@ foreach flop $flops {
     }
 }
 puts "scan: [dict size $second_stage] synchronizer first stages kept ahead of their second stage"
+dict for {first second} $second_stage {
+    puts "scan:   $first -> [$second getName]"
+}
 
 # stitch units, a flop or a synchronizer pair, by clock
 set paired [dict create]
