@@ -1,11 +1,12 @@
 // Edge-directed interpolation lane
 //
 // Every beat the lane turns its 4 x 4 window into one output pixel of phase
-// PHASE_A + 2 * in_b. We sum luma differences along the four directions, take
-// the two flattest, filter the window along each with its coefficient set and
-// blend the two results by how clearly the first direction wins. The work runs
-// through six gated register stages, and the final blend sum is left to the
-// output merge, which registers it.
+// PHASE_A + 2 * in_b. The window arrives with its luma, from which we sum
+// distances along the four directions. We pick the two flattest, filter the
+// window along each with its coefficient set and blend the two results by how
+// clearly the first direction wins. The work runs through six gated register
+// stages, and the final blend sum is left to the output merge, which registers
+// it.
 module lane
   import scaler_pkg::*;
 #(
@@ -17,6 +18,7 @@ module lane
   input  logic in_valid,
   input  logic in_b,
   input  logic [3:0][3:0][29:0] in_pix,
+  input  logic [3:0][3:0][9:0] in_luma,
   input  logic [COEF_SETS-1:0][31:0] coef,
   input  logic [3:0] edge_shift,
   output logic [29:0] out_pix
@@ -61,12 +63,6 @@ module lane
     return found;
   endfunction
 
-  function automatic logic [9:0] luma_of(logic [29:0] pixel);
-    logic [11:0] sum;
-    sum = {2'b0, pixel[29:20]} + {1'b0, pixel[19:10], 1'b0} + {2'b0, pixel[9:0]};
-    return sum[11:2];
-  endfunction
-
   function automatic logic [9:0] distance(logic [9:0] x, logic [9:0] y);
     return (x > y) ? x - y : y - x;
   endfunction
@@ -105,50 +101,64 @@ module lane
     );
   end
 
-  // stage 1: luma and neighbour differences
-  logic [9:0] luma [4][4];
+  // stage 1: distances in threes
+  // Each row of horizontal and diagonal distances and each column of vertical
+  // ones is summed here, and the rows and columns in the next stage.
   logic [29:0] in_kept [KEPT];
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      for (int c = 0; c < 4; c++) begin
-        luma[r][c] = luma_of(in_pix[r][c]);
-      end
-    end
-  end
 
   for (genvar slot = 0; slot < KEPT; slot++) begin : g_keep
     localparam int POSITION = kept_position(slot);
     assign in_kept[slot] = in_pix[POSITION / 4][POSITION % 4];
   end
 
-  logic [9:0] s1_horizontal [4][3];
-  logic [9:0] s1_rising [3][3];
-  logic [9:0] s1_vertical [3][4];
-  logic [9:0] s1_falling [3][3];
+  logic [3:0][11:0] horizontal_row;
+  logic [2:0][11:0] rising_row;
+  logic [3:0][11:0] vertical_column;
+  logic [2:0][11:0] falling_row;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      horizontal_row[r] = '0;
+      for (int c = 0; c < 3; c++) begin
+        horizontal_row[r] += 12'(distance(in_luma[r][c + 1], in_luma[r][c]));
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      rising_row[r] = '0;
+      falling_row[r] = '0;
+      for (int c = 0; c < 3; c++) begin
+        rising_row[r] += 12'(distance(in_luma[r + 1][c], in_luma[r][c + 1]));
+        falling_row[r] += 12'(distance(in_luma[r + 1][c + 1], in_luma[r][c]));
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      vertical_column[c] = '0;
+      for (int r = 0; r < 3; r++) begin
+        vertical_column[c] += 12'(distance(in_luma[r + 1][c], in_luma[r][c]));
+      end
+    end
+  end
+
+  logic [3:0][11:0] s1_horizontal;
+  logic [2:0][11:0] s1_rising;
+  logic [3:0][11:0] s1_vertical;
+  logic [2:0][11:0] s1_falling;
   logic [29:0] s1_kept [KEPT];
   logic s1_b;
 
   always_ff @(posedge stage_clk[1]) begin
-    for (int r = 0; r < 4; r++) begin
-      for (int c = 0; c < 3; c++) begin
-        s1_horizontal[r][c] <= distance(luma[r][c + 1], luma[r][c]);
-      end
-    end
-    for (int r = 0; r < 3; r++) begin
-      for (int c = 0; c < 3; c++) begin
-        s1_rising[r][c] <= distance(luma[r + 1][c], luma[r][c + 1]);
-        s1_falling[r][c] <= distance(luma[r + 1][c + 1], luma[r][c]);
-      end
-      for (int c = 0; c < 4; c++) begin
-        s1_vertical[r][c] <= distance(luma[r + 1][c], luma[r][c]);
-      end
-    end
+    s1_horizontal <= horizontal_row;
+    s1_rising <= rising_row;
+    s1_vertical <= vertical_column;
+    s1_falling <= falling_row;
     s1_kept <= in_kept;
     s1_b <= in_b;
   end
 
   // stage 2: gradients
+  // The diagonal gradients are four times their sums, so we register the sums
+  // and append the zeros in the next stage. The coefficient sets of the phase
+  // are taken here, where the direction is not yet needed.
   logic [13:0] horizontal_sum;
   logic [13:0] rising_sum;
   logic [13:0] vertical_sum;
@@ -156,31 +166,24 @@ module lane
 
   always_comb begin
     horizontal_sum = '0;
-    rising_sum = '0;
     vertical_sum = '0;
+    rising_sum = '0;
     falling_sum = '0;
-    for (int r = 0; r < 4; r++) begin
-      for (int c = 0; c < 3; c++) begin
-        horizontal_sum += 14'(s1_horizontal[r][c]);
-      end
+    for (int i = 0; i < 4; i++) begin
+      horizontal_sum += 14'(s1_horizontal[i]);
+      vertical_sum += 14'(s1_vertical[i]);
     end
-    for (int r = 0; r < 3; r++) begin
-      for (int c = 0; c < 3; c++) begin
-        rising_sum += 14'(s1_rising[r][c]);
-        falling_sum += 14'(s1_falling[r][c]);
-      end
-      for (int c = 0; c < 4; c++) begin
-        vertical_sum += 14'(s1_vertical[r][c]);
-      end
+    for (int i = 0; i < 3; i++) begin
+      rising_sum += 14'(s1_rising[i]);
+      falling_sum += 14'(s1_falling[i]);
     end
   end
 
-  // The diagonal gradients are four times their sums, so we register the sums
-  // and append the zeros in the next stage.
   logic [15:0] s2_horizontal;
   logic [13:0] s2_rising;
   logic [15:0] s2_vertical;
   logic [13:0] s2_falling;
+  logic [3:0][31:0] s2_phase_coef;
   logic [29:0] s2_kept [KEPT];
   logic s2_b;
 
@@ -189,20 +192,17 @@ module lane
     s2_rising <= rising_sum;
     s2_vertical <= 16'(3 * vertical_sum);
     s2_falling <= falling_sum;
+    for (int direction = 0; direction < 4; direction++) begin
+      s2_phase_coef[direction] <= coef[{2'(direction), s1_b, PHASE_BIT}];
+    end
     s2_kept <= s1_kept;
     s2_b <= s1_b;
   end
 
-  // stage 3: direction choice
-  // We take every ordered difference of two gradients at once. Its sign
-  // compares the pair, and one of them is the spread between the two winners.
+  // stage 3: direction choice, taps and coefficients
   logic [15:0] gradient [4];
-  logic [16:0] gap [4][4];
   logic [3:0] is_first;
   logic [3:0] is_second;
-  logic [1:0] first_direction;
-  logic [1:0] second_direction;
-  logic [15:0] spread;
 
   assign gradient[0] = s2_horizontal;
   assign gradient[1] = {s2_rising, 2'b00};
@@ -211,22 +211,14 @@ module lane
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        gap[i][j] = {1'b0, gradient[i]} - {1'b0, gradient[j]};
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
       int losses;
       losses = 0;
       for (int j = 0; j < 4; j++) begin
         // j wins over i when lower, or when equal with the lower index
-        if (j < i && !gap[i][j][16]) begin
+        if (j < i && gradient[j] <= gradient[i]) begin
           losses++;
         end
-        if (j > i && gap[j][i][16]) begin
+        if (j > i && gradient[j] < gradient[i]) begin
           losses++;
         end
       end
@@ -235,77 +227,59 @@ module lane
     end
   end
 
-  always_comb begin
-    first_direction = '0;
-    second_direction = '0;
-    spread = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (is_first[i]) begin
-        first_direction = 2'(i);
-      end
-      if (is_second[i]) begin
-        second_direction = 2'(i);
-      end
-      for (int j = 0; j < 4; j++) begin
-        if (i != j && is_second[i] && is_first[j]) begin
-          spread |= gap[i][j][15:0];
-        end
-      end
-    end
-  end
-
-  logic [1:0] s3_first;
-  logic [1:0] s3_second;
-  logic [15:0] s3_spread;
-  logic [29:0] s3_kept [KEPT];
-  logic s3_b;
-
-  always_ff @(posedge stage_clk[3]) begin
-    s3_first <= first_direction;
-    s3_second <= second_direction;
-    s3_spread <= spread;
-    s3_kept <= s2_kept;
-    s3_b <= s2_b;
-  end
-
-  // stage 4: weight, taps and pair products
-  // The weight 32 + fraction, or 64 when saturated, is carried as the flag and
-  // the fraction, so that no register holds the complement of another.
-  logic [15:0] shifted_spread;
-  logic saturated;
-  logic [4:0] fraction;
-  logic [29:0] tap_choice [8][4];
-
-  assign shifted_spread = s3_spread >> edge_shift;
-  assign saturated = shifted_spread[15:5] != '0;
-  assign fraction = saturated ? 5'd0 : shifted_spread[4:0];
-
-  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-    for (genvar direction = 0; direction < 4; direction++) begin : g_direction
-      for (genvar tap = 0; tap < 4; tap++) begin : g_tap
-        assign tap_choice[4 * parity + direction][tap] = s3_kept[tap_slot(parity, direction, tap)];
-      end
-    end
-  end
-
-  logic [3:0][29:0] first_tap;
-  logic [3:0][29:0] second_tap;
+  logic [2:0][3:0][9:0] first_tap;
+  logic [2:0][3:0][9:0] second_tap;
   logic [3:0][7:0] first_coef;
   logic [3:0][7:0] second_coef;
 
   always_comb begin
-    for (int tap = 0; tap < 4; tap++) begin
-      first_tap[tap] = tap_choice[{s3_b, s3_first}][tap];
-      second_tap[tap] = tap_choice[{s3_b, s3_second}][tap];
+    first_tap = '0;
+    second_tap = '0;
+    first_coef = '0;
+    second_coef = '0;
+    for (int direction = 0; direction < 4; direction++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          for (int channel = 0; channel < 3; channel++) begin
+            if (is_first[direction] && s2_b == parity) begin
+              first_tap[channel][tap] |= s2_kept[tap_slot(parity, direction, tap)][10 * channel +: 10];
+            end
+            if (is_second[direction] && s2_b == parity) begin
+              second_tap[channel][tap] |= s2_kept[tap_slot(parity, direction, tap)][10 * channel +: 10];
+            end
+          end
+        end
+      end
+      if (is_first[direction]) begin
+        first_coef |= s2_phase_coef[direction];
+      end
+      if (is_second[direction]) begin
+        second_coef |= s2_phase_coef[direction];
+      end
     end
   end
 
-  assign first_coef = coef[{s3_first, s3_b, PHASE_BIT}];
-  assign second_coef = coef[{s3_second, s3_b, PHASE_BIT}];
+  logic [2:0][3:0][9:0] s3_first_tap;
+  logic [2:0][3:0][9:0] s3_second_tap;
+  logic [3:0][7:0] s3_first_coef;
+  logic [3:0][7:0] s3_second_coef;
+  logic [3:0] s3_first;
+  logic [3:0] s3_second;
+  logic [15:0] s3_gradient [4];
 
+  always_ff @(posedge stage_clk[3]) begin
+    s3_first_tap <= first_tap;
+    s3_second_tap <= second_tap;
+    s3_first_coef <= first_coef;
+    s3_second_coef <= second_coef;
+    s3_first <= is_first;
+    s3_second <= is_second;
+    s3_gradient <= gradient;
+  end
+
+  // stage 4: pair products and spread
   // Each filter sum is split into two pairs of taps, and the pairs are added in
-  // the next stage, which balances the two stages. The rounding constant rides
-  // in the first pair.
+  // the next stage. The rounding constant rides in the first pair.
   logic signed [18:0] first_pair [3][2];
   logic signed [18:0] second_pair [3][2];
 
@@ -315,86 +289,106 @@ module lane
         first_pair[channel][half] = (half == 0) ? 19'sd32 : 19'sd0;
         second_pair[channel][half] = (half == 0) ? 19'sd32 : 19'sd0;
         for (int tap = 2 * half; tap < 2 * half + 2; tap++) begin
-          first_pair[channel][half] += $signed(first_coef[tap]) * $signed({1'b0, first_tap[tap][10 * channel +: 10]});
-          second_pair[channel][half] += $signed(second_coef[tap]) * $signed({1'b0, second_tap[tap][10 * channel +: 10]});
+          first_pair[channel][half] += $signed(s3_first_coef[tap]) * $signed({1'b0, s3_first_tap[channel][tap]});
+          second_pair[channel][half] += $signed(s3_second_coef[tap]) * $signed({1'b0, s3_second_tap[channel][tap]});
         end
       end
     end
   end
 
-  logic s4_saturated;
-  logic [4:0] s4_fraction;
-  logic signed [18:0] s4_first_pair [3][2];
-  logic signed [18:0] s4_second_pair [3][2];
+  // The spread between the two winners only sets the blend weight, so it is
+  // taken here, off the direction choice.
+  logic [15:0] first_gradient;
+  logic [15:0] second_gradient;
 
-  always_ff @(posedge stage_clk[4]) begin
-    s4_saturated <= saturated;
-    s4_fraction <= fraction;
-    s4_first_pair <= first_pair;
-    s4_second_pair <= second_pair;
+  always_comb begin
+    first_gradient = '0;
+    second_gradient = '0;
+    for (int direction = 0; direction < 4; direction++) begin
+      if (s3_first[direction]) begin
+        first_gradient |= s3_gradient[direction];
+      end
+      if (s3_second[direction]) begin
+        second_gradient |= s3_gradient[direction];
+      end
+    end
   end
 
-  // stage 5: filter levels
-  // The blend is rewritten as F2 + w * (F1 - F2) / 64, which needs one product
-  // per channel. We take the difference here.
+  logic signed [18:0] s4_first_pair [3][2];
+  logic signed [18:0] s4_second_pair [3][2];
+  logic [15:0] s4_spread;
+
+  always_ff @(posedge stage_clk[4]) begin
+    s4_first_pair <= first_pair;
+    s4_second_pair <= second_pair;
+    s4_spread <= second_gradient - first_gradient;
+  end
+
+  // stage 5: filter levels and weights
+  // The weight of the first level is 32 + fraction, or 64 when saturated, and
+  // is carried as the flag and the fraction. The second level's weight 64 - w
+  // is carried whole. Both are kept once a channel, for the fan-out into the
+  // blend products.
   logic signed [19:0] first_sum [3];
   logic signed [19:0] second_sum [3];
-  logic [9:0] first_level [3];
-  logic [9:0] second_level [3];
-  logic signed [10:0] level_gap [3];
+  logic [15:0] shifted_spread;
+  logic saturated;
+  logic [4:0] fraction;
+  logic [5:0] second_weight;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       first_sum[channel] = 20'(s4_first_pair[channel][0]) + 20'(s4_first_pair[channel][1]);
       second_sum[channel] = 20'(s4_second_pair[channel][0]) + 20'(s4_second_pair[channel][1]);
-      first_level[channel] = clamp_level(first_sum[channel][19:6]);
-      second_level[channel] = clamp_level(second_sum[channel][19:6]);
-      level_gap[channel] = $signed({1'b0, first_level[channel]}) - $signed({1'b0, second_level[channel]});
     end
   end
 
-  logic s5_saturated;
-  logic [4:0] s5_fraction;
+  assign shifted_spread = s4_spread >> edge_shift;
+  assign saturated = shifted_spread[15:5] != '0;
+  assign fraction = saturated ? 5'd0 : shifted_spread[4:0];
+  assign second_weight = saturated ? 6'd0 : 6'd32 - 6'(fraction);
+
+  logic [9:0] s5_first_level [3];
   logic [9:0] s5_second_level [3];
-  logic signed [10:0] s5_level_gap [3];
+  logic [2:0] s5_saturated;
+  logic [2:0][4:0] s5_fraction;
+  logic [2:0][5:0] s5_second_weight;
 
   always_ff @(posedge stage_clk[5]) begin
-    s5_saturated <= s4_saturated;
-    s5_fraction <= s4_fraction;
-    s5_second_level <= second_level;
-    s5_level_gap <= level_gap;
+    for (int channel = 0; channel < 3; channel++) begin
+      s5_first_level[channel] <= clamp_level(first_sum[channel][19:6]);
+      s5_second_level[channel] <= clamp_level(second_sum[channel][19:6]);
+      s5_saturated[channel] <= saturated;
+      s5_fraction[channel] <= fraction;
+      s5_second_weight[channel] <= second_weight;
+    end
   end
 
-  // stage 6: blend product
-  logic [6:0] weight;
-  logic signed [17:0] blend_part [3];
-
-  assign weight = {s5_saturated, !s5_saturated, s5_fraction};
+  // stage 6: blend products
+  logic [6:0] first_weight [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      blend_part[channel] = $signed({1'b0, weight}) * s5_level_gap[channel];
+      first_weight[channel] = {s5_saturated[channel], !s5_saturated[channel], s5_fraction[channel]};
     end
   end
 
-  // The bits of the product below 32 cannot carry into the result, and those
-  // from 65536 up fall outside it, so we register bits 15 to 5 only.
-  logic [9:0] s6_second_level [3];
-  logic [10:0] s6_blend_part [3];
+  logic [15:0] s6_first_part [3];
+  logic [14:0] s6_second_part [3];
 
   always_ff @(posedge stage_clk[6]) begin
-    s6_second_level <= s5_second_level;
     for (int channel = 0; channel < 3; channel++) begin
-      s6_blend_part[channel] <= blend_part[channel][15:5];
+      s6_first_part[channel] <= 16'(first_weight[channel] * s5_first_level[channel]);
+      s6_second_part[channel] <= 15'(s5_second_weight[channel] * s5_second_level[channel]);
     end
   end
 
   // blend sum
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic [10:0] blend;
-      blend = {s6_second_level[channel], 1'b0} + s6_blend_part[channel] + 11'd1;
-      out_pix[10 * channel +: 10] = blend[10:1];
+      logic [15:0] blend;
+      blend = s6_first_part[channel] + 16'(s6_second_part[channel]) + 16'd32;
+      out_pix[10 * channel +: 10] = blend[15:6];
     end
   end
 

@@ -243,6 +243,7 @@ module scaler
   logic win_valid;
   logic win_b_q;
   logic [3:0][4:0][29:0] win_pix;
+  logic [3:0][4:0][9:0] win_luma;
 
   window u_window (
     .clk(clk),
@@ -257,26 +258,76 @@ module scaler
     .row_buf(win_row_buf),
     .win_valid(win_valid),
     .win_b(win_b_q),
-    .win_pix(win_pix)
+    .win_pix(win_pix),
+    .win_luma(win_luma)
   );
 
   logic [3:0][29:0] lane_pix;
 
   for (genvar lane_index = 0; lane_index < 4; lane_index++) begin : g_lane
     logic [3:0][3:0][29:0] lane_window;
+    logic [3:0][3:0][9:0] lane_luma;
 
     // lanes 0 and 1 take columns 0 to 3 of the window, lanes 2 and 3 columns 1 to 4
     for (genvar r = 0; r < 4; r++) begin : g_row
       for (genvar c = 0; c < 4; c++) begin : g_col
         assign lane_window[r][c] = win_pix[r][c + lane_index / 2];
+        assign lane_luma[r][c] = win_luma[r][c + lane_index / 2];
       end
     end
   end
 
-  lane #(.PHASE_A(0)) u_lane0 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .in_valid(win_valid), .in_b(win_b_q), .in_pix(g_lane[0].lane_window), .coef(active_cfg.coef), .edge_shift(active_cfg.edge_shift), .out_pix(lane_pix[0]));
-  lane #(.PHASE_A(1)) u_lane1 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .in_valid(win_valid), .in_b(win_b_q), .in_pix(g_lane[1].lane_window), .coef(active_cfg.coef), .edge_shift(active_cfg.edge_shift), .out_pix(lane_pix[1]));
-  lane #(.PHASE_A(0)) u_lane2 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .in_valid(win_valid), .in_b(win_b_q), .in_pix(g_lane[2].lane_window), .coef(active_cfg.coef), .edge_shift(active_cfg.edge_shift), .out_pix(lane_pix[2]));
-  lane #(.PHASE_A(1)) u_lane3 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .in_valid(win_valid), .in_b(win_b_q), .in_pix(g_lane[3].lane_window), .coef(active_cfg.coef), .edge_shift(active_cfg.edge_shift), .out_pix(lane_pix[3]));
+  lane #(.PHASE_A(0)) u_lane0 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .in_valid(win_valid),
+    .in_b(win_b_q),
+    .in_pix(g_lane[0].lane_window),
+    .in_luma(g_lane[0].lane_luma),
+    .coef(active_cfg.coef),
+    .edge_shift(active_cfg.edge_shift),
+    .out_pix(lane_pix[0])
+  );
+
+  lane #(.PHASE_A(1)) u_lane1 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .in_valid(win_valid),
+    .in_b(win_b_q),
+    .in_pix(g_lane[1].lane_window),
+    .in_luma(g_lane[1].lane_luma),
+    .coef(active_cfg.coef),
+    .edge_shift(active_cfg.edge_shift),
+    .out_pix(lane_pix[1])
+  );
+
+  lane #(.PHASE_A(0)) u_lane2 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .in_valid(win_valid),
+    .in_b(win_b_q),
+    .in_pix(g_lane[2].lane_window),
+    .in_luma(g_lane[2].lane_luma),
+    .coef(active_cfg.coef),
+    .edge_shift(active_cfg.edge_shift),
+    .out_pix(lane_pix[2])
+  );
+
+  lane #(.PHASE_A(1)) u_lane3 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .in_valid(win_valid),
+    .in_b(win_b_q),
+    .in_pix(g_lane[3].lane_window),
+    .in_luma(g_lane[3].lane_luma),
+    .coef(active_cfg.coef),
+    .edge_shift(active_cfg.edge_shift),
+    .out_pix(lane_pix[3])
+  );
 
   // source-driver bus
   out_merge u_out_merge (

@@ -94,14 +94,14 @@ proc worst_path {from_patterns to_patterns} {
 }
 
 set capture {u_lb*.rdata*}
-set window {u_window.win_pix* u_window.win_b*}
+set window {u_window.win_pix* u_window.win_luma* u_window.win_b*}
 set stages [list \
-    1 "capture -> window" $capture {u_window.win_pix*} \
+    1 "capture -> window" $capture {u_window.win_pix* u_window.win_luma*} \
     2 "window -> s1" $window {u_lane*.s1_*} \
-    3 "s1 -> s2" {u_lane*.s1_*} {u_lane*.s2_*} \
+    3 "s1, coefficients -> s2" {u_lane*.s1_* u_cfg_sync.g_coef*} {u_lane*.s2_*} \
     4 "s2 -> s3" {u_lane*.s2_*} {u_lane*.s3_*} \
-    5 "s3, coefficients -> s4" {u_lane*.s3_* u_cfg_sync.g_coef* u_cfg_sync.edge_shift*} {u_lane*.s4_*} \
-    6 "s4 -> s5" {u_lane*.s4_*} {u_lane*.s5_*} \
+    5 "s3 -> s4" {u_lane*.s3_*} {u_lane*.s4_*} \
+    6 "s4, edge shift -> s5" {u_lane*.s4_* u_cfg_sync.edge_shift*} {u_lane*.s5_*} \
     7 "s5 -> s6" {u_lane*.s5_*} {u_lane*.s6_*} \
     8 "s6 -> sd_data" {u_lane*.s6_*} {u_out_merge.sd_data*}]
 set side_paths [list \
