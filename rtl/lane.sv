@@ -259,10 +259,12 @@ module lane
     end
   end
 
+  // The chosen coefficients are kept once a colour channel, which splits their
+  // fan-out into the products three ways.
   logic [2:0][3:0][9:0] s3_first_tap;
   logic [2:0][3:0][9:0] s3_second_tap;
-  logic [3:0][7:0] s3_first_coef;
-  logic [3:0][7:0] s3_second_coef;
+  logic [2:0][3:0][7:0] s3_first_coef;
+  logic [2:0][3:0][7:0] s3_second_coef;
   logic [3:0] s3_first;
   logic [3:0] s3_second;
   logic [15:0] s3_gradient [4];
@@ -270,8 +272,10 @@ module lane
   always_ff @(posedge stage_clk[3]) begin
     s3_first_tap <= first_tap;
     s3_second_tap <= second_tap;
-    s3_first_coef <= first_coef;
-    s3_second_coef <= second_coef;
+    for (int channel = 0; channel < 3; channel++) begin
+      s3_first_coef[channel] <= first_coef;
+      s3_second_coef[channel] <= second_coef;
+    end
     s3_first <= is_first;
     s3_second <= is_second;
     s3_gradient <= gradient;
@@ -289,8 +293,8 @@ module lane
         first_pair[channel][half] = (half == 0) ? 19'sd32 : 19'sd0;
         second_pair[channel][half] = (half == 0) ? 19'sd32 : 19'sd0;
         for (int tap = 2 * half; tap < 2 * half + 2; tap++) begin
-          first_pair[channel][half] += $signed(s3_first_coef[tap]) * $signed({1'b0, s3_first_tap[channel][tap]});
-          second_pair[channel][half] += $signed(s3_second_coef[tap]) * $signed({1'b0, s3_second_tap[channel][tap]});
+          first_pair[channel][half] += $signed(s3_first_coef[channel][tap]) * $signed({1'b0, s3_first_tap[channel][tap]});
+          second_pair[channel][half] += $signed(s3_second_coef[channel][tap]) * $signed({1'b0, s3_second_tap[channel][tap]});
         end
       end
     end
@@ -317,11 +321,15 @@ module lane
   logic signed [18:0] s4_first_pair [3][2];
   logic signed [18:0] s4_second_pair [3][2];
   logic [15:0] s4_spread;
+  logic [3:0] s4_edge_shift;
 
+  // The edge shift is copied here with the spread, so that the weight logic
+  // sits by the blend products and not by the register file.
   always_ff @(posedge stage_clk[4]) begin
     s4_first_pair <= first_pair;
     s4_second_pair <= second_pair;
     s4_spread <= second_gradient - first_gradient;
+    s4_edge_shift <= edge_shift;
   end
 
   // stage 5: filter levels and weights
@@ -343,7 +351,7 @@ module lane
     end
   end
 
-  assign shifted_spread = s4_spread >> edge_shift;
+  assign shifted_spread = s4_spread >> s4_edge_shift;
   assign saturated = shifted_spread[15:5] != '0;
   assign fraction = saturated ? 5'd0 : shifted_spread[4:0];
   assign second_weight = saturated ? 6'd0 : 6'd32 - 6'(fraction);

@@ -100,8 +100,8 @@ set stages [list \
     2 "window -> s1" $window {u_lane*.s1_*} \
     3 "s1, coefficients -> s2" {u_lane*.s1_* u_cfg_sync.g_coef*} {u_lane*.s2_*} \
     4 "s2 -> s3" {u_lane*.s2_*} {u_lane*.s3_*} \
-    5 "s3 -> s4" {u_lane*.s3_*} {u_lane*.s4_*} \
-    6 "s4, edge shift -> s5" {u_lane*.s4_* u_cfg_sync.edge_shift*} {u_lane*.s5_*} \
+    5 "s3, edge shift -> s4" {u_lane*.s3_* u_cfg_sync.edge_shift*} {u_lane*.s4_*} \
+    6 "s4 -> s5" {u_lane*.s4_*} {u_lane*.s5_*} \
     7 "s5 -> s6" {u_lane*.s5_*} {u_lane*.s6_*} \
     8 "s6 -> sd_data" {u_lane*.s6_*} {u_out_merge.sd_data*}]
 set side_paths [list \
