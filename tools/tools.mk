@@ -41,17 +41,20 @@ $(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove
 	grep -E 'Verdict' $(SYNTH_DIR)/eqcheck.out
 
 # equivalence of the final layout's netlist
-# The scan chains are held off by scan_en = 0, and scan_out, which the layout rewires, leaves both sides.
+# The final netlist is proved equal to the synthesized one, which eqcheck has proved equal to the RTL, so
+# the two proofs together cover the RTL. Against the RTL directly the same proof took 40 minutes, and
+# against the synthesized netlist seconds. The scan chains are held off by scan_en = 0, and scan_out,
+# which the layout rewires, leaves both sides.
 EQ_FINAL_DIR := $(BUILD_DIR)/eqfinal
 
 .PHONY: eqcheck_final
-eqcheck_final: $(SYNTH_DIR)/eqcheck.json
+eqcheck_final: $(SYNTH_DIR)/eqcheck.json tools/eqcheck_final.yaml tools/remove_ports.py
 	rm -rf $(EQ_FINAL_DIR)
 	mkdir -p $(EQ_FINAL_DIR)/golden $(EQ_FINAL_DIR)/netlist
-	cp $(SYNTH_DIR)/golden/scaler.v $(SYNTH_DIR)/golden/scaler.v.boxes $(EQ_FINAL_DIR)/golden/
-	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/stages
+	cp $(SYNTH_DIR)/netlist/scaler.v $(EQ_FINAL_DIR)/golden/scaler.v
 	python3 tools/remove_ports.py --top scaler --port scan_out $(PNR_DIR)/6_final.v $(EQ_FINAL_DIR)/netlist/scaler.v
-	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(EQ_FINAL_DIR)/eqcheck.yaml
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck_final.yaml \
+	    > $(EQ_FINAL_DIR)/eqcheck.yaml
 	cd "$$(realpath $(EQ_FINAL_DIR))" && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
 	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
 	grep -E 'Verdict' $(EQ_FINAL_DIR)/eqcheck.out
