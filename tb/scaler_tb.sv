@@ -168,8 +168,7 @@ module scaler_tb;
   // clk domain monitor
 
   // A commit that a reset may have cut adds its set as a candidate, or
-  // revives it. The request is synchronized again after rst_n, so a frame
-  // start right after the release may leave the copy to the next one.
+  // revives it.
   function automatic void start_frame();
     bit known = 0;
     if (armed == SURE) begin
@@ -191,8 +190,7 @@ module scaler_tb;
       if (pending_state == SURE)
         pending_state = MAYBE;
     end
-    if (armed == SURE || edge_count - release_edge >= 8)
-      armed = NONE;
+    armed = NONE;
     for (int c = 0; c < candidate_count; c++) begin
       frame_on[c] = candidate_image[c][CTRL][0];
       lines_sent[c] = 0;
@@ -336,8 +334,11 @@ module scaler_tb;
     end
   endtask
 
+  // A commit that no frame start has taken is still requested after rst_n and
+  // lands at the first frame start after it. One already copied is copied
+  // again only if its request was still up.
   function automatic void reset_clk_model();
-    if (armed != NONE || pending_state != NONE)
+    if (armed == NONE && pending_state != NONE)
       armed = MAYBE;
     clear_candidates(reset_regs);
     host_reset();
@@ -372,8 +373,11 @@ module scaler_tb;
       host_last_edge = edge_count;
     end
 
+    // The first edge after the release samples a cycle in which host_ready is
+    // still low. A frame start there belongs to the reset, so it takes no
+    // commit and starts nothing that shows.
     if (judge_clk && !in_reset && !resetting) begin
-      if (tcon_frame_start)
+      if (tcon_frame_start && edge_count != release_edge + 1)
         start_frame();
       if (tcon_line_start)
         start_line();
@@ -861,11 +865,11 @@ module scaler_tb;
       fail($sformatf("latency from %0d to %0d cycles, expected 10", latency_min, latency_max));
   endtask
 
-  // column and row clamps
+  // column and row clamps, and a frame of more than 128 low-resolution rows
   task automatic test_edges();
-    int widths [6] = '{8, 16, 24, 40, 72, 1080};
-    int heights [6] = '{2, 6, 4, 10, 8, 4};
-    for (int f = 0; f < 6; f++) begin
+    int widths [7] = '{8, 16, 24, 40, 72, 1080, 32};
+    int heights [7] = '{2, 6, 4, 10, 8, 4, 300};
+    for (int f = 0; f < 7; f++) begin
       int width = widths[f];
       int height = heights[f];
       image_base(width, height, f % 2 == 1 ? width / 8 + 3 : width / 8);
@@ -1012,6 +1016,30 @@ module scaler_tb;
     end
   endtask
 
+  // The frame start is sampled at each of the first eight edges after rst_n
+  // rises, the first three of them in cycles where host_ready is still low.
+  task automatic sweep_release(input reg_image_t set_a, input reg_image_t set_b);
+    for (int s = 0; s < 8; s++) begin
+      if (candidate_image[0] == set_b)
+        write_image(set_a);
+      else
+        write_image(set_b);
+      ahb_write(4 * COMMIT, 1);
+      wait_clk(6);
+      fork
+        clk_reset(4);
+        begin
+          wait_clk(4 + s);
+          run_frame(2, min_period(24));
+        end
+      join
+      if (armed != NONE)
+        run_frame(2, min_period(24));
+      resolve();
+      wait_commit_done();
+    end
+  endtask
+
   task automatic test_resets();
     reg_image_t first_set;
     reg_image_t second_set;
@@ -1086,6 +1114,9 @@ module scaler_tb;
     sweep_clk_reset(1, 0, first_set, second_set);
     sweep_clk_reset(3, 1, first_set, second_set);
     show(second_set, min_period(24));
+
+    // commit pending through rst_n, frame start swept over the release
+    sweep_release(first_set, second_set);
   endtask
 
   // register file and bus
