@@ -245,7 +245,10 @@ fall at the edge at which the logic behind them is reset. Its minimum length is
 * a host beat accepted before the reset but not yet written may be lost, and
   the host resends after the reset;
 * the register file keeps its contents, and a pending commit completes at the
-  first frame start after the reset.
+  first frame start that the ``clk`` domain takes after the reset. The domain
+  leaves reset at the third ``clk`` edge after ``rst_n`` rises (``host_ready``
+  is still low in that cycle), so a frame start sampled up to that edge is not
+  taken.
 
 ``hresetn`` resets the ``hclk`` domain. It is asserted asynchronously and
 released on an ``hclk`` edge, and the slave uses it directly, so a transfer in
