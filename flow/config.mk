@@ -4,16 +4,18 @@
 # Views come from the flow platform's copy of the kit, which is the one that sign-off reads. Its
 # technology LEF goes by a name of its own, since TECH_LEF is the kit's copy that synthesis reads.
 export DESIGN_NAME = scaler
-export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export LINE_BUFFER_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 export LAYOUT_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LINE_BUFFER_MACRO).lef
+# The SRAM's Liberty is the kit's own: the platform's copy gives the read data pins a load limit of
+# 6.4e-14 pF, which no net meets and which holds up every repair that counts broken limits.
+export SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(PLATFORM_DIR)/lib/$(LINE_BUFFER_MACRO)_slow_1p08V_125C.lib
+                        $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(PLATFORM_DIR)/lib/$(LINE_BUFFER_MACRO)_fast_1p32V_m55C.lib
+                        $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_fast_1p32V_m55C.lib
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                    $(PLATFORM_DIR)/gds/$(LINE_BUFFER_MACRO).gds
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -57,6 +59,7 @@ export TNS_END_PERCENT = 100
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_MAX_SLEW = 0.12
+export CTS_CAP_DERATE = 0.7
 export CTS_ROOT_CELL = sg13g2_buf_16
 export CTS_HCLK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_HCLK_LAG = 0.3

@@ -9,7 +9,7 @@ set_sram_clock_advance
 # a second mode without that latency makes the builder drop it.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_slew $::env(CTS_MAX_SLEW) \
-    -latency_as_skew
+    -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE) -latency_as_skew
 
 # hclk tree delay
 # A tester runs both clocks in phase from one source, so data from hclk flops into clk flops must
@@ -32,8 +32,8 @@ proc mean_clock_arrival {clock} {
 # The tree may hang several branches straight on the port, so one root buffer is put in first: the
 # delay cells go behind it, and the port drives a buffer of its own as every port must.
 estimate_parasitics -placement
-set hclk_root [insert_buffer -net [get_nets -of_objects [get_ports hclk]] -buffer_cell $::env(CTS_ROOT_CELL) \
-    -buffer_name hclk_root -net_name hclk_root]
+set hclk_root [insert_buffer -net [get_nets -of_objects [get_ports hclk]] \
+    -buffer_cell $::env(CTS_ROOT_CELL) -buffer_name hclk_root -net_name hclk_root]
 set hclk_root_net [get_nets -of_objects [get_pins -of_objects $hclk_root -filter "direction == output"]]
 set delay_cells 0
 while {[mean_clock_arrival hclk] < [mean_clock_arrival clk] + $::env(CTS_HCLK_LAG)} {

@@ -61,9 +61,10 @@ proc next_scan_pin {net gate_name} {
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
+                set master_name [[$inst getMaster] getName]
                 if {[[$iterm getMTerm] getName] eq "SCD" || [$inst getName] eq $gate_name} {
                     lappend scan_pins $iterm
-                } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master_name]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next_nets [$output getNet]
