@@ -1,0 +1,16 @@
+# Timing view of the routed block at one corner
+
+foreach lib $::env(CORNER_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(ROUTED_DESIGN)
+set handoff $::env(HANDOFF_DIR)
+
+# constraints behind the tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+
+# parasitics handed on
+read_spef $handoff/scaler.spef
+
+write_timing_model -library_name scaler_$::env(CORNER) $handoff/scaler_$::env(CORNER).lib

@@ -1,0 +1,24 @@
+# Abstract, netlist and parasitics of the routed block
+
+read_db $::env(ROUTED_DESIGN)
+set handoff $::env(HANDOFF_DIR)
+
+write_abstract_lef $handoff/scaler.lef
+
+# netlist without fillers
+# Antenna diodes stay in, because they load their nets in the parasitics.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set type [$master getType]
+        if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $handoff/scaler.v
+
+# parasitics
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $handoff/scaler.spef

@@ -1,0 +1,52 @@
+# Views of the routed block for the chip
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_RUN_DIR := $(HANDOFF_DIR)/run
+HANDOFF_SDC := $(HANDOFF_RUN_DIR)/scaler_func_model.sdc
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_typ_1p20V_25C.lib
+
+# The views are made from the layout as it stands and never rebuild it, so the target names no layout
+# file as a prerequisite. A missing file stops it instead.
+.PHONY: handoff
+
+# Each file named must exist and hold something, or the target fails.
+define handoff_written
+	@for file in $(1); do \
+	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file was not written"; exit 1; }; \
+	    echo "handoff: wrote $(HANDOFF_DIR)/$$file ($$(du -h $(HANDOFF_DIR)/$$file | cut -f 1))"; \
+	done
+endef
+
+define handoff_session
+	@$(2) $(PNR) $(3) > $(HANDOFF_RUN_DIR)/$(1).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_RUN_DIR)/$(1).log; echo "handoff: $(1) failed"; exit 1; }
+endef
+
+# Each corner's view is written in a session that has only that corner's Liberty loaded. With more
+# than one, every view gets the slow corner's clock-to-output.
+define timing_view
+	$(call handoff_session,timing_$(1),CORNER=$(1) CORNER_LIB_FILES="$(2)" VIEW_SDC=$(HANDOFF_SDC) \
+	    ROUTED_DESIGN=$(PNR_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff_timing.tcl)
+	$(call handoff_written,scaler_$(1).lib)
+endef
+
+handoff:
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_RUN_DIR)
+
+	@cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/scaler.gds
+	@cp $(SDC_FILE) $(HANDOFF_DIR)/scaler_func.sdc
+	@cp $(SHIFT_SDC_FILE) $(HANDOFF_DIR)/scaler_shift.sdc
+	$(call handoff_written,scaler.gds scaler_func.sdc scaler_shift.sdc)
+
+	$(call handoff_session,views,ROUTED_DESIGN=$(PNR_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR), \
+	    flow/handoff_views.tcl)
+	$(call handoff_written,scaler.lef scaler.v scaler.spef)
+
+# The timing views read the functional SDC without its driving cells, which the model would otherwise
+# count into every arc.
+	@grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_SDC)
+	$(call timing_view,slow,$(SLOW_LIB_FILES))
+	$(call timing_view,typ,$(TYP_LIB_FILES))
+	$(call timing_view,fast,$(FAST_LIB_FILES))
