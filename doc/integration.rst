@@ -9,8 +9,12 @@ Views
 
 ``make handoff`` builds the views into ``build/handoff``: the GDS, the LEF
 abstract, Liberty timing views for the slow, typical and fast corners, the
-final netlist, the SPEF of each corner and the SDC of each mode. The figures
-they were made with are in runs/ and the README names the commit.
+final netlist, one SPEF and the SDC of each mode. The kit has one set of
+extraction rules, so the one SPEF serves every corner. The Liberty arcs count
+from the ``clk`` port and so include the block's clock insertion delay (about
+2.4 ns at the slow corner), and they carry no derate, so the chip's SDC applies
+its own. Scan ports have no arcs in these functional views. The SDC copies
+source the sign-off command's helper (``at_mean_arrival``).
 
 Neighbours
 ----------
