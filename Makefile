@@ -149,3 +149,11 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/image.tcl
 
 early_place: $(PNR_DIR)/3_place.odb
 	signoff run signoff/scaler.toml --early $(PNR_DIR)/3_place.def --out build/signoff_early_place
+
+# ---------------------------------------------------------------------------
+# own checks, hand-off views, sign-off and continuous integration
+
+include scripts/sim.mk
+include scripts/layout.mk
+include scripts/handoff.mk
+include scripts/project.mk
