@@ -25,8 +25,8 @@ $(SYNTH_DIR)/scaler.v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
 # equivalence
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real build folder
 # with the reference, the netlist copy and the stages one level below.
-.PHONY: eqcheck
-eqcheck: $(SYNTH_DIR)/eqcheck.json
+.PHONY: equiv
+equiv: $(SYNTH_DIR)/eqcheck.json
 
 $(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove_ports.py
 	rm -rf $@ $(SYNTH_DIR)/golden $(SYNTH_DIR)/netlist
@@ -47,8 +47,8 @@ $(SYNTH_DIR)/eqcheck.json: $(SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove
 # which the layout rewires, leaves both sides.
 EQ_FINAL_DIR := $(BUILD_DIR)/eqfinal
 
-.PHONY: eqcheck_final
-eqcheck_final: $(SYNTH_DIR)/eqcheck.json tools/eqcheck_final.yaml tools/remove_ports.py
+.PHONY: equiv_final
+equiv_final: $(SYNTH_DIR)/eqcheck.json tools/eqcheck_final.yaml tools/remove_ports.py
 	rm -rf $(EQ_FINAL_DIR)
 	mkdir -p $(EQ_FINAL_DIR)/golden $(EQ_FINAL_DIR)/netlist
 	cp $(SYNTH_DIR)/netlist/scaler.v $(EQ_FINAL_DIR)/golden/scaler.v
