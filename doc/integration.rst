@@ -14,7 +14,7 @@ extraction rules, so the one SPEF serves every corner. The Liberty arcs count
 from the ``clk`` port and so include the block's clock insertion delay (about
 2.4 ns at the slow corner), and they carry no derate, so the chip's SDC applies
 its own. Scan ports have no arcs in these functional views. The SDC copies
-source the sign-off command's helper (``at_mean_arrival``).
+source the sign-off command's SDC procedures (``at_mean_arrival``).
 
 Neighbours
 ----------

@@ -1,57 +1,56 @@
 Stage slack of the lane pipeline
 ================================
 
-The lane pipeline was timed stage by stage on the routed database with
-``make stage_slack``. The session reads the slow libraries (1.08 V, 125 C)
-and the functional SDC with propagated clocks, and extracts parasitics from
-the routed wires with the kit's OpenRCX rules, because the flow writes no
-SPEF. Each row is the worst setup slack from one register group to the next.
+``make stage_slack`` times the lane pipeline stage by stage on the routed
+database: slow libraries (1.08 V, 125 C), the functional SDC, propagated
+clocks and the flow's extracted SPEF. Each row is the worst setup slack from
+one register group to the next. The requirement is that no stage sits more
+than 1.2 ns above the tightest one.
 
-The measured database is ``build/pnr/6_final.odb`` of the layout run that
-ended at 11:14 on 2026-12-25 (md5 ``d2a6ca2b``), built with the flow of
-commit ec1fcfa from the netlist ``build/synth/scaler.v`` of 10:06 (md5
-``209daf43``). The earlier column is the run of the same netlist that ended
-at 10:53 (md5 ``a9a832da``), before the wider repair margins, the 1.2 ns SRAM
-clock advance and the repair on extracted wires of that commit.
+The first routed layouts failed by 3.1 ns. Stage 1 held only the row
+rotation and column clamp, and stage 8 only the blend sum and the native
+select, while stage 5 chose taps and coefficients and formed the pair
+products. Placement moved the tight stages by a few tenths of a nanosecond
+between runs, so the work itself had to move. Luma went into the window
+register (once for all four lanes), the distances are summed by row in the
+first lane stage, taps and coefficients are chosen in the same stage as the
+directions, the coefficient registers were copied once a colour channel, and
+the blend's two products are now summed in front of the output flops. This
+also saved about 1,200 cells.
 
-===== ============================ ========== ==========
-stage path                         10:53 (ns) 11:14 (ns)
-===== ============================ ========== ==========
-1     capture flops -> window          3.985      4.476
-2     window -> s1                     1.108      1.067
-3     s1 -> s2                         1.086      1.083
-4     s2 -> s3                         0.951      0.866
-5     s3, coefficients -> s4           0.171      0.197
-6     s4 -> s5                         0.266      0.197
-7     s5 -> s6                         1.444      1.308
-8     s6 -> ``sd_data`` flops          2.059      2.779
-1-8   spread, loosest - tightest       3.814      4.280
-SRAM  SRAM clock -> capture flops      0.188      0.235
-port  ``gram_rd_data`` -> flops        1.096      1.134
-port  flops -> ``gram_*`` outputs      1.300      0.996
-port  flops -> ``sd_*`` outputs        1.253      1.347
-===== ============================ ========== ==========
+===== ============================ ========== ========== ==========
+stage path                         L4 (ns)    B1 (ns)    R1 (ns)
+===== ============================ ========== ========== ==========
+1     capture flops -> window          4.476      0.542      1.208
+2     window -> s1                     1.067      0.874      1.110
+3     s1 (coefficients) -> s2          1.083      1.267      1.578
+4     s2 -> s3                         0.866      0.671      1.150
+5     s3 (edge shift) -> s4            0.197      0.393      1.030
+6     s4 -> s5                         0.197      0.765      1.140
+7     s5 -> s6                         1.308      1.073      1.331
+8     s6 -> ``sd_data`` flops          2.779      0.518      0.687
+1-8   spread                           4.280      0.874      0.891
+SRAM  SRAM clock -> capture flops      0.235      0.73       1.398
+port  ``gram_rd_data`` -> flops        1.134      --         1.081
+port  flops -> ``gram_*`` outputs      0.996      0.39       1.528
+port  flops -> ``sd_*`` outputs        1.347      --         1.416
+===== ============================ ========== ========== ==========
 
-The requirement is a spread of at most 1.2 ns, so the check fails by 3.1 ns:
+L4 is the routed run of the first netlist (stage names of that RTL), B1 the
+first routed run of the rebalanced lanes, and R1 the release-candidate run of
+commit 480bb41 from a clean checkout. The table rows of L4 and B1 follow the
+stage names of their own RTL, and "--" marks a figure that was not recorded.
 
 .. code-block:: text
 
-    5     s3, coefficients -> s4       0.197  u_lane1.s3_first[0]/Q -> u_lane1.s4_first_pair[0][0][18]/D
-    1     capture -> window            4.476  u_lb2.rdata[40]/Q -> u_window.win_pix[130]/D
-    spread of stages 1 to 8: 4.280 ns, from stage 5 (0.197 ns) to stage 1 (4.476 ns), limit 1.2 ns
-    stage_slack: FAIL
+    8     s6 -> sd_data                0.687  u_lane1.s6_second_part[0][6]/Q -> u_out_merge.sd_data[38]/D
+    3     s1, coefficients -> s2       1.578  u_lane3.s1_horizontal[13]/Q -> u_lane3.s2_horizontal[14]/D
+    spread of stages 1 to 8: 0.891 ns, from stage 8 (0.687 ns) to stage 3 (1.578 ns), limit 1.2 ns
+    stage_slack: PASS
 
-The two ends of the table are set by the RTL, not by the layout. Stage 1
-holds only the row rotation and the column clamp between the capture flops
-and ``win_pix``, and stage 8 only the blend sum and the native select, while
-stage 5 selects taps and coefficients by direction and forms the pair
-products. Placement moves the tight stages by a few tenths of a nanosecond
-between runs, as the two columns show, but it cannot close a 3.1 ns gap.
-Work has to move into stages 1 and 8 (for example the luma of stage 2
-into the window register, and part of the blend product into the output
-merge) before the spread can come under 1.2 ns.
-
-The spread is taken over stages 1 to 8 only. The SRAM access and the port
-paths are shown beside them, because their budgets are fixed by the macro
-and by the port delays of the SDC. Hold, the fast corner and the shift mode
-are not part of this table.
+The spread is taken over stages 1 to 8. The SRAM access and the port paths
+are shown beside them, because the macro and the port budgets fix them. The
+table covers setup at the slow corner only. Hold, the fast corner and the
+shift mode are judged by the sign-off timing. Between B1 and R1 the flow's
+repair changed and stages 1 and 8 moved by up to 0.7 ns, so the margin of
+0.31 ns under the limit depends on placement.

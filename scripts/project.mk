@@ -17,16 +17,24 @@ ci_layout: $(PNR_DIR)/6_final.gds
 early_synth: $(SYNTH_DIR)/scaler.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/scaler.v --out $(BUILD_DIR)/signoff_early_synth
 
-ci: ci_function eqcheck early_place floorplan_check ci_layout eqcheck_final
+ci: ci_function equiv early_place floorplan_check ci_layout equiv_final
 
 # The project's own checks, beside the sign-off command
 own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check
 
 # Every level from a clean checkout to GDS, then the whole sign-off run and the own checks. make -k
 # lets every check report before the run fails.
-signoff: $(PNR_DIR)/6_final.gds eqcheck eqcheck_final
+signoff: $(PNR_DIR)/6_final.gds equiv equiv_final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/scaler || status=1; \
 	$(MAKE) -k own_checks || status=1; \
 	exit $$status
-eqcheck_final: $(PNR_DIR)/6_final.odb
+equiv_final: $(PNR_DIR)/6_final.odb
+
+# The README's picture, drawn by OpenROAD from the final DEF and reduced for the repository
+.PHONY: picture
+picture: $(PNR_DIR)/6_final.odb flow/image.tcl
+	IMAGE_DEF=$(PNR_DIR)/6_final.def IMAGE_FILE=$(PNR_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(PNR_DIR)/final_image.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/final_image.log; exit 1; }
+	convert $(PNR_DIR)/final.png -resize 720x -colors 64 PNG8:runs/layout.png

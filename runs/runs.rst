@@ -1,0 +1,34 @@
+Runs
+====
+
+One row a run that decided something. Setup slack is the worst at the slow
+corner and hold the worst of all corners, in ns, from the sign-off command's
+timing unless the notes say otherwise. Area is standard cells plus the six
+SRAMs. Overflow is the global router's at the end of global routing and DRC
+the router's own count after detailed routing. "--" means the run did not
+reach that stage or the figure was not recorded.
+
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
+run  time  inputs                         stage reached setup    TNS    hold   overflow DRC area (mm2)  record
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
+S1   10:06 RTL ec9738c                    synthesis     -0.672   -74.8  --     --       --  2.40        synth_first
+L1   10:26 S1, flow ec3ed64               GDS           -0.116   --     0.034  --       0   2.83        layout_first
+L2   10:57 S1, flow 723cd01               GDS           -0.0002  --     0.050  --       0   2.83        layout_first
+L3   11:19 S1, flow c79d0d9               GDS           +0.029   0      0.074  --       0   2.83        layout_first
+L4   11:14 S1, flow ec1fcfa               GDS           stage spread 4.28 ns                         stage_slack
+B1   12:00 RTL 56b34e4                    GDS           stage spread 0.87 ns                         stage_slack
+P1   12:36 B1 database                    sign-off      -- (see record)                              signoff_preview
+R1   13:21 commit 480bb41, clean checkout GDS, sign-off +0.308   0      0.056  0 (*)    0   2.87        release_candidate
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
+
+S1's slack is the synthesis report's, with ideal clocks and wire loads by
+fan-out. Its own layout estimate gave +0.13 ns for the same netlist, and
+placement of it gave +0.90 ns. L1 to L3 are ``signoff run --only
+slack,electrical`` on their routed databases.
+
+(*) R1's global route left 1,195 gcell edges over their adjusted capacity by
+2,356 tracks in all, every one with free tracks of the layer itself, so no
+edge is over its real capacity. The edges lie at the mouth of the west street
+beside ``u_lb0``, where the fill data of ``u_lbuf_ctrl`` and the host
+formatter's beat registers cross. Detailed routing ended with 0 violations.
+

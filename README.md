@@ -10,11 +10,28 @@ line start.
 
 <img src="runs/layout.png" alt="routed layout" width="480">
 
-@STATUS@
+The full-size block (four lanes, 92,833 synthesized cells and six SRAMs)
+goes from RTL to a routed GDS with the repository's own scripts. Its figures
+below come from commit 480bb41, built from a clean checkout by `make ci` and
+`make signoff` (run R1 in [runs/runs.rst](runs/runs.rst)). @SIGNOFF@
 
 ## Targets and results
 
-@TABLE@
+| target | required | measured | source |
+| --- | --- | --- | --- |
+| main clock | 125 MHz at slow, 1.08 V, 125 C, 0.24 ns setup uncertainty, 5% OCV | setup slack +0.308 ns | sign-off timing, R1 |
+| hold | both corners, 0.05 ns uncertainty | +0.056 ns (fast corner) | sign-off timing, R1 |
+| fabric clock and scan shift | 50 MHz, and 25 MHz on both clocks | met in both modes at every corner | sign-off timing, R1 |
+| throughput | 500 Mpixel/s | 4.000 pixels a cycle, 500 Mpixel/s | bench `+test=workload` |
+| latency | at most 13 cycles, one fixed value | 10 cycles on every line of every run | bench, all twelve runs |
+| lane stage balance | no stage over 1.2 ns above the tightest | spread 0.891 ns (0.687 to 1.578 ns) | `make stage_slack`, R1 |
+| outline | 2:1 at 62% utilization | 2810.40 x 1417.50 um (1.983:1), 62.00% at the floorplan, 73.8% routed | `make floorplan_check`, R1 |
+| routing | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | wires on Metal2 to Metal5, 0 router violations, no TopMetal2 shape | sign-off routing and `make tm2_check`, R1 |
+| static IR drop | at most 3% a rail | @IR@ | sign-off ir, R1 |
+| DRC and LVS | clean, no waiver | @DECKS@ | sign-off drc and lvs, R1 |
+| scan | full scan, clock gating throughout | 15,852 scan flops in 32 chains shifted end to end; 152 clock gates | `make scan_shift`, R1 |
+| bench | self-checking, coverage and mutants | 12 runs pass; 99.8% lines, 99.4% branches; mutants 30 of 30 and 19 of 20 | sign-off function, R1 |
+| equivalence | final netlist equal to the RTL | proved (RTL to synthesis, synthesis to final netlist) | `make equiv equiv_final`, R1 |
 
 ## Building
 
