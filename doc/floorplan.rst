@@ -38,6 +38,12 @@ band and the output bus to the south pins. Every buffer faces the lane band, so
 no signal crosses one (Metal1 to Metal4 are blocked over the SRAMs and Metal5
 runs across them only east to west).
 
+The synthesized logic came out smaller than the estimate, 1.51 mm2 of cells
+against 2.0, so the outline as built is 2810.40 x 1417.50 um (core 3.89 mm2)
+and the streets are about 0.21 mm wide. The north band is 137.5 um, because
+the north row's pin edge is snapped to a row. Utilization is 62.0% at the
+floorplan and 73.8% after scan, repair and the clock tree (run R1).
+
 Pins
 ----
 
@@ -55,23 +61,38 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the east edge and is built as one tree. The
-SRAM clock pins sit on earlier taps, about 1 ns ahead of the flops around
-them. The SRAM read then has about 1.6 ns of slack at the slow corner instead
-of 0.6, and the SRAM's input hold (``A_DIN`` and ``A_BM`` up to 1.05 ns at the
-slow corner, ``A_ADDR`` 0.85 ns) is met without hundreds of hold buffers.
-``hclk`` has its own small tree at the west end. Every register bank and
-pipeline group sits behind a clock gate (``sg13g2_slgcp_1``) whose test enable
-is ``scan_en``.
+SRAM clock pins sit on earlier taps, 1.2 ns ahead of the flops around them (at
+1.0 ns the west SRAM reads missed after routing). The SRAM read then has 1.4 ns
+of slack at the slow corner, and the SRAM's input hold (``A_DIN`` and ``A_BM``
+up to 1.05 ns at the slow corner, ``A_ADDR`` 0.85 ns) is met without hundreds
+of hold buffers. ``hclk`` has its own small tree at the west end, delayed to
+about 0.45 ns behind ``clk`` with eight delay cells. The shift mode times the
+two clocks together, and matching the trees replaced about 1,800 hold buffers
+by a handful. Every register bank and pipeline group sits behind a clock gate
+(``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
+
+The reset synchronizer drives over 15,000 reset pins, so it is placed at the
+core centre.
 
 Power
 -----
 
-The grid has Metal1 rails under the rows, Metal5 straps east to west and
-TopMetal1 straps north to south, which are the block's supply pins. The Metal5
-straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
-``VSS!``). TopMetal2 is left to the chip. The static IR drop is held to 3% of
-1.08 V (32 mV) on each rail. This limit covers the block alone, and the chip's
-share of the drop comes on top, so the chip-level budget must allow for it.
+The grid has Metal1 rails under the rows and TopMetal1 straps north to south
+(10 um wide at a 151.2 um pitch), which are the block's supply pins. The rails
+climb straight to TopMetal1. Metal5 straps (2 um at 20.16 um) run east to west
+only over the SRAMs, where they cross the SRAMs' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``). Over the cells, Metal5 straps would
+run parallel to the rails and carry none of their current, and they would
+block via stacks from the rails near them, so the plan's Metal5 straps over
+the whole core were left out. TopMetal2 is left to the chip, and the metal
+fill leaves it empty.
+
+For 300 mW at 1.2 V (250 mA), a 10 um TopMetal1 strap at 151.2 um over the
+1.4 mm core drops about 5 mV even if it were fed only at its ends, the Metal1
+rails between straps 0.4 mV, and the Metal5 straps over each SRAM under 1 mV.
+The static IR drop is held to 3% of the supply on each rail. This limit
+covers the block alone, and the chip's share of the drop comes on top, so the
+chip-level budget must allow for it.
 
 Test
 ----
