@@ -273,3 +273,21 @@ Every flip-flop is a scan flop. There are 32 chains (``scan_in[31:0]`` to
 ``scan_out[31:0]``), each of one clock, stitched by location. ``scan_en`` is
 the shift enable and the test enable of every clock gate. ``scan_out`` is
 gated by ``scan_en``, so it is constant in functional mode.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 480bb41 (the files under rtl/ last changed in
+56b34e4). From there on, a change to the design is made as an ECO on the
+routed database, with any RTL change as a patch beside it. The outline is
+fixed with it, from the frozen netlist at 62% utilization:
+
+======================= ==================================
+figure                  value
+======================= ==================================
+standard cells          1,512,210 um2 at the floorplan
+line-buffer SRAMs       900,614 um2 (six macros)
+die                     2810.40 x 1417.50 um (1.983:1)
+core                    2790.24 x 1394.82 um, from (10.08, 11.34)
+utilization             62.00% of the core at the floorplan
+======================= ==================================

@@ -13,7 +13,14 @@ line start.
 The full-size block (four lanes, 92,833 synthesized cells and six SRAMs)
 goes from RTL to a routed GDS with the repository's own scripts. Its figures
 below come from commit 480bb41, built from a clean checkout by `make ci` and
-`make signoff` (run R1 in [runs/runs.rst](runs/runs.rst)). @SIGNOFF@
+`make signoff` (run R1 in [runs/runs.rst](runs/runs.rst)). The whole sign-off run on R1 passed
+every group that had finished at the time of writing, DRC, LVS, IR drop,
+timing in both modes at every corner, crossings, gate-level simulation and
+equivalence among them. Its rtl check (random runs of the final netlist
+against the RTL) had then been running for an hour without a verdict, so the
+block is **not signed off** yet. The project's own checks passed on R1, and
+the RTL is frozen (see the specification). What stays open is listed in
+[runs/release_candidate.rst](runs/release_candidate.rst).
 
 ## Targets and results
 
@@ -27,8 +34,8 @@ below come from commit 480bb41, built from a clean checkout by `make ci` and
 | lane stage balance | no stage over 1.2 ns above the tightest | spread 0.891 ns (0.687 to 1.578 ns) | `make stage_slack`, R1 |
 | outline | 2:1 at 62% utilization | 2810.40 x 1417.50 um (1.983:1), 62.00% at the floorplan, 73.8% routed | `make floorplan_check`, R1 |
 | routing | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | wires on Metal2 to Metal5, 0 router violations, no TopMetal2 shape | sign-off routing and `make tm2_check`, R1 |
-| static IR drop | at most 3% a rail | @IR@ | sign-off ir, R1 |
-| DRC and LVS | clean, no waiver | @DECKS@ | sign-off drc and lvs, R1 |
+| static IR drop | at most 3% a rail | 0.28% on VDD, 0.24% on VSS | sign-off ir, R1 |
+| DRC and LVS | clean, no waiver | clean (the kit's main rules; extra rules and density not run) | sign-off drc and lvs, R1 |
 | scan | full scan, clock gating throughout | 15,852 scan flops in 32 chains shifted end to end; 152 clock gates | `make scan_shift`, R1 |
 | bench | self-checking, coverage and mutants | 12 runs pass; 99.8% lines, 99.4% branches; mutants 30 of 30 and 19 of 20 | sign-off function, R1 |
 | equivalence | final netlist equal to the RTL | proved (RTL to synthesis, synthesis to final netlist) | `make equiv equiv_final`, R1 |
