@@ -57,19 +57,30 @@ tm2_check layout_figures scan_shift xcheck``) passed:
     SCAN SHIFT PASS: 32 chains, 629 shift cycles
     XCHECK PASS: rtl and build/pnr/6_final.v
 
-Open at the time of writing:
+The run ended as follows (95 minutes in all, 94 of them in the rtl check):
 
-* The rtl check, which compares the final netlist with the RTL by random
-  runs where its proof is incomplete, had run for an hour with no verdict. Its
-  proof part and the equiv check (final netlist against synthesis) passed,
-  and the project's own equivalence proofs (``make equiv equiv_final``)
-  proved the final netlist equal to the RTL.
-* The goals, faults and record checks come after it in the run. The record
-  check needs ``runs/signoff.csv``, which a ``--record`` run writes and which
-  does not exist yet.
+.. code-block:: text
+
+    PASS  rtl          7 of 7 items passed, 5642 s
+            note: not a full proof: 946 of 51551 compare points rest on 20000 random cycles
+    PASS  goals        1 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for scaler: run once with --record, and commit it
+    figures: ... power_mw=121.45 ...
+    SIGNOFF FAIL scaler (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+``runs/signoff.csv`` was then written by ``signoff run --only
+size,placement,slack,bench,goals --record`` on the same build and committed.
+What stays open:
+
+* No whole run has yet shown SIGNOFF PASS with the recorded figures in place.
+  The next ``make signoff`` is expected to, since record was the only failure.
 * DRC ran the kit's main rules only (``extra_rules = false``, as for a block
   of over 10,000 cells), and density was not checked.
-* The power figure comes from a simulation without cell delays, so glitch
-  power is left out.
+* The power figure (121 mW) comes from a simulation without cell delays, so
+  glitch power is left out.
+* 946 of the rtl check's 51,551 compare points (lane s6 products) rest on
+  random runs; the project's own proofs (``make equiv equiv_final``) cover
+  them.
 * The hand-off views were built (``make handoff``) but not checked against
   flat timing at a chip level.

@@ -13,14 +13,14 @@ line start.
 The full-size block (four lanes, 92,833 synthesized cells and six SRAMs)
 goes from RTL to a routed GDS with the repository's own scripts. Its figures
 below come from commit 480bb41, built from a clean checkout by `make ci` and
-`make signoff` (run R1 in [runs/runs.rst](runs/runs.rst)). The whole sign-off run on R1 passed
-every group that had finished at the time of writing, DRC, LVS, IR drop,
-timing in both modes at every corner, crossings, gate-level simulation and
-equivalence among them. Its rtl check (random runs of the final netlist
-against the RTL) had then been running for an hour without a verdict, so the
-block is **not signed off** yet. The project's own checks passed on R1, and
-the RTL is frozen (see the specification). What stays open is listed in
-[runs/release_candidate.rst](runs/release_candidate.rst).
+`make signoff` (run R1 in [runs/runs.rst](runs/runs.rst)). The whole sign-off run on R1 (`make signoff`, 95
+minutes) passed 29 checks, DRC, LVS, IR drop, timing in both modes at every
+corner, crossings, gate-level simulation, rtl and equivalence among them, and
+failed one: `record`, because `runs/signoff.csv` did not exist yet. That file
+was then written by a `--record` run on the same build and committed, but no
+whole run has yet shown SIGNOFF PASS, so the block is **not signed off**. The
+project's own checks passed on R1, and the RTL is frozen (see the
+specification). Details are in [runs/release_candidate.rst](runs/release_candidate.rst).
 
 ## Targets and results
 
