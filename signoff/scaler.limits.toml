@@ -81,3 +81,15 @@ load_ff = 10.0
 figure = "throughput_mpixel_s"
 value = "bench_pixels_per_cycle * 1000 / period_ns"
 min = 500
+
+# latency from line start to the first beat, one fixed value of at most 13 cycles
+[[goal]]
+figure = "bench_latency_cycles"
+max = 13
+
+# outline fixed at RTL freeze: a 2:1 die at 62% utilization of the netlist as placed, scan flops
+# included (about 1.75 mm2 of cells and 0.90 mm2 of SRAMs), within the estimate's 4.4 mm2
+[[goal]]
+figure = "die_area_um2"
+min = 4250000
+max = 4600000
