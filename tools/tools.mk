@@ -14,11 +14,17 @@ SYNTH_SDC := constraints/scaler_func.sdc
 SYNTH_DIR := $(BUILD_DIR)/synth
 
 # synthesis
-$(SYNTH_DIR)/scaler.v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
+# Synthesis reruns when the checksums of its inputs change, as the layout stages do, not their dates.
+$(SYNTH_DIR)/scaler.inputs: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES) FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/scaler.v: $(SYNTH_DIR)/scaler.inputs
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/reports/summary.txt
 
