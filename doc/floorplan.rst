@@ -38,11 +38,37 @@ band and the output bus to the south pins. Every buffer faces the lane band, so
 no signal crosses one (Metal1 to Metal4 are blocked over the SRAMs and Metal5
 runs across them only east to west).
 
-The synthesized logic came out smaller than the estimate, 1.51 mm2 of cells
-against 2.0, so the outline as built is 2810.40 x 1417.50 um (core 3.89 mm2)
-and the streets are about 0.21 mm wide. The north band is 137.5 um, because
-the north row's pin edge is snapped to a row. Utilization is 62.0% at the
-floorplan and 73.8% after scan, repair and the clock tree (run R1).
+The outline is derived from the frozen netlist as it is placed, so every flop
+counts at the area of its scan twin (``sg13g2_sdfrbpq_1`` at 63.50 um2 in
+place of ``sg13g2_dfrbpq_1`` at 48.99 um2). Port buffers, the clock trees and
+repair come later and are not counted. The floorplan stage searches the
+outlines of whole rows (3.78 um) and sites (0.48 um) whose die is exactly
+twice as wide as it is tall, with margins of at least 10 um that are whole
+sites across and whole rows up, and takes the one nearest 62%:
+
+=============================== ===========================================
+figure                          value
+=============================== ===========================================
+synthesized cells               1,512,210 um2
+scan twins of 15,852 flops      +230,095 um2
+cells as placed                 1,742,305 um2
+line-buffer SRAMs               900,614 um2
+core needed at 62%              (1,742,305 + 900,614) / 0.62 = 4,262,773 um2
+core                            6,118 sites x 384 rows = 2936.64 x 1451.52 um
+                                = 4,262,592 um2, 62.00%
+margins                         13.44 um across (28 sites), 15.12 um up
+                                (4 rows)
+die                             2963.52 x 1481.76 um = 4.391 mm2, 2:1
+=============================== ===========================================
+
+The die's height must be a whole number of rows, since the floorplan lifts
+the core onto the row grid, and its width a whole number of sites, so exactly
+2:1 holds only when the rows in the die's height are a multiple of four. The
+margins across then take up the rest. Three buffers of 784.48 um leave
+2936.64 - 2353.44 = 583.2 um of core width, so two streets of 291.6 um. The
+north band is 150 um deep before the north row's pin edge is snapped to a
+row. The synthesized logic is smaller than the plan's estimate (1.51 mm2 of
+cells against 2.0), so the die is 4.39 mm2 against the plan's 4.7.
 
 Pins
 ----

@@ -32,7 +32,7 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbb
 
 # floorplan
 export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.5
+export DIE_ASPECT_RATIO = 2
 export CORE_MARGIN = 10
 export PLACE_SITE = CoreSite
 export NORTH_BAND = 150

@@ -9,11 +9,17 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# netlist area
+# netlist area as placed
+# Flops are counted at their scan twin's area, since the scan swap after this stage replaces every one
+# of them before placement.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $::scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $::scan_twins [$master getName]]]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -23,22 +29,57 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core is sized in whole rows and sites, and the margins are whole multiples of the routing
-# pitches (0.48 um across, 0.42 um up), so that tracks laid from the die's corner stay on the cells' grid.
-foreach lib [[ord::get_db] getLibs] {
+# The die is exactly DIE_ASPECT_RATIO wide for each unit of height, and holds whole rows and sites.
+# Margins are whole routing pitches across (0.48 um) and whole rows up, so that tracks laid from the
+# die's corner stay on the cells' grid. The floorplan would otherwise lift the core onto the row grid and
+# take the die's lower edge off zero. Of the outlines that meet those rules we take the one
+# whose utilization lies nearest CORE_UTILIZATION, with the smallest margins on a tie.
+foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
         break
     }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / 0.48) * 0.48}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set pitch_x [expr {round(0.48 * $dbu)}]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set placed_area [expr {$cell_area + $macro_area}]
+set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(DIE_ASPECT_RATIO)
+set margin_min [expr {round($::env(CORE_MARGIN) * $dbu)}]
+set margin_x_min [expr {int(ceil(double($margin_min) / $pitch_x)) * $pitch_x}]
+set margin_y_min [expr {int(ceil(double($margin_min) / $row_dbu)) * $row_dbu}]
+set rows_estimate [expr {sqrt($placed_area / $target / $aspect) / $row_height}]
+set best {}
+for {set rows [expr {int($rows_estimate) - 12}]} {$rows <= int($rows_estimate) + 12} {incr rows} {
+    for {set margin_y $margin_y_min} {$margin_y <= $margin_y_min + 4 * $row_dbu} {incr margin_y $row_dbu} {
+        set die_height [expr {$rows * $row_dbu + 2 * $margin_y}]
+        set die_width [expr {$aspect * $die_height}]
+        if {$die_width != int($die_width)} {
+            continue
+        }
+        set die_width [expr {int($die_width)}]
+        for {set margin_x $margin_x_min} {$margin_x <= $margin_x_min + 48 * $pitch_x} {incr margin_x $pitch_x} {
+            set core_width [expr {$die_width - 2 * $margin_x}]
+            if {$core_width % $site_dbu != 0} {
+                continue
+            }
+            set core_area [expr {double($core_width) * $rows * $row_dbu / $dbu / $dbu}]
+            set miss [expr {abs($placed_area / $core_area - $target)}]
+            if {$best eq "" || $miss < [lindex $best 0] - 1e-9} {
+                set best [list $miss $rows [expr {$core_width / $site_dbu}] $margin_x $margin_y]
+            }
+        }
+    }
+}
+if {$best eq ""} {
+    error "floorplan: no outline of whole rows and sites is $aspect:1"
+}
+lassign $best miss rows sites margin_x margin_y
+set margin_x [expr {double($margin_x) / $dbu}]
+set margin_y [expr {double($margin_y) / $dbu}]
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
     -core_space [list $margin_y $margin_y $margin_x $margin_x]
 
@@ -56,9 +97,12 @@ set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 set die [$block getDieArea]
 set die_ux [expr {double([$die xMax]) / $dbu}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] \
-    $die_ux [expr {double([$die yMax]) / $dbu}]]
+set die_uy [expr {double([$die yMax]) / $dbu}]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um (%d rows, %d sites)" \
+    $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $rows $sites]
+puts [format "floorplan: die %.2f x %.2f um = %.0f um2, %.4f:1, margins %.2f um across and %.2f um up, utilization %.2f%%" \
+    $die_ux $die_uy [expr {$die_ux * $die_uy}] [expr {$die_ux / $die_uy}] $margin_x $margin_y \
+    [expr {100.0 * $placed_area / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
 
 # line buffers
 # u_lb0 to u_lb2 face south from under the north band, u_lb3 to u_lb5 face north from the south edge,

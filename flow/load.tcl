@@ -14,6 +14,14 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 
+# scan twins of the plain flops
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
 # Until the tree is built only the function is timed. Behind it the clocks are propagated, the port
 # budgets count from the tree's mean arrival, and the shift mode is timed beside the function so that
 # hold along the chains is repaired too.

@@ -8,12 +8,6 @@ set block [ord::get_db_block]
 
 # The swap runs ahead of the power grid because the kit's own scan replacement fails once the grid is
 # built. Each twin keeps the plain flop's name and nets. SCD stays open until the chains are stitched.
-set scan_twins {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
@@ -24,7 +18,7 @@ if {$scan_enable eq "NULL"} {
 set swapped [dict create]
 foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
-    if {![dict exists $scan_twins $plain]} {
+    if {![dict exists $::scan_twins $plain]} {
         continue
     }
     set name [$inst getName]
@@ -37,7 +31,7 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
 
-    set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $plain]] $name]
+    set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $::scan_twins $plain]] $name]
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }
@@ -47,7 +41,7 @@ foreach inst [$block getInsts] {
 
 # check
 dict for {plain count} $swapped {
-    puts "scan swap: $count $plain to [dict get $scan_twins $plain]"
+    puts "scan swap: $count $plain to [dict get $::scan_twins $plain]"
 }
 set plain_left 0
 foreach inst [$block getInsts] {

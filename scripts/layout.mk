@@ -1,7 +1,7 @@
 # Layout checks
 
 LAYCHK_DIR := $(BUILD_DIR)/laychk
-FLOORPLAN_DESIGN ?= $(PNR_DIR)/2_1_floorplan.odb
+SCAN_DESIGN ?= $(PNR_DIR)/2_2_scan.odb
 PLACED_DESIGN ?= $(PNR_DIR)/3_place.odb
 ROUTED_DESIGN ?= $(PNR_DIR)/6_final.odb
 ROUTED_SPEF ?= $(PNR_DIR)/6_final.spef
@@ -26,7 +26,7 @@ define run_check
 endef
 
 floorplan_check:
-	$(call run_check,floorplan_check,FLOORPLAN_DESIGN=$(FLOORPLAN_DESIGN) PLACED_DESIGN=$(PLACED_DESIGN) \
+	$(call run_check,floorplan_check,SCAN_DESIGN=$(SCAN_DESIGN) PLACED_DESIGN=$(PLACED_DESIGN) \
 	    $(PNR) scripts/layout_checks/floorplan_check.tcl)
 
 stage_slack:

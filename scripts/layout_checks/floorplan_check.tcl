@@ -33,21 +33,22 @@ proc plain_name {name} {
     string map {\\ ""} $name
 }
 
-foreach variable {FLOORPLAN_DESIGN PLACED_DESIGN} {
+foreach variable {SCAN_DESIGN PLACED_DESIGN} {
     if {![file exists $::env($variable)]} {
         item 0 inputs "$::env($variable) is missing"
         finish
     }
 }
 
-# utilization at the floorplan
-# Cells and macros are summed from their masters in the floorplan database, which holds the
-# synthesized netlist before scan swap, port buffers and repair, and divided by the core area.
+# utilization of the netlist as placed
+# Cells and macros are summed from their masters after the scan swap, so every flop counts at its scan
+# cell's area, and divided by the core area. Port buffers, the tree and repair come later and are not in.
 set plan_utilization 62.0
-read_db $::env(FLOORPLAN_DESIGN)
+read_db $::env(SCAN_DESIGN)
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
+set plain_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -56,13 +57,17 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
+    if {[string match sg13g2_df* [$master getName]]} {
+        incr plain_flops
+    }
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-item [expr {abs($utilization - $plan_utilization) <= 0.5 && $::env(CORE_UTILIZATION) == $plan_utilization}] \
-    utilization [format "(%.0f cells + %.0f macros) / %.0f core um2 = %.2f%%, setting %s%%, plan %.0f%% +-0.5" \
-    $cell_area $macro_area $core_area $utilization $::env(CORE_UTILIZATION) $plan_utilization]
+item [expr {abs($utilization - $plan_utilization) <= 0.5 && $plain_flops == 0
+        && $::env(CORE_UTILIZATION) == $plan_utilization}] utilization \
+    [format "(%.0f cells + %.0f macros) / %.0f core um2 = %.2f%%, %d flops without scan, setting %s%%, plan %.0f%% +-0.5" \
+    $cell_area $macro_area $core_area $utilization $plain_flops $::env(CORE_UTILIZATION) $plan_utilization]
 ord::clear
 
 # placed design
@@ -83,14 +88,24 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # outline
+# The die must be exactly 2:1 in database units, hold whole rows and sites, and leave margins that are
+# whole routing pitches (0.48 um across, 0.42 um up).
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-set aspect [expr {$die_width / $die_height}]
-set aspect_error [expr {100.0 * abs($aspect / 2.0 - 1.0)}]
-item [expr {$aspect_error <= 1.0 && $::env(CORE_ASPECT_RATIO) == 0.5}] "die aspect" \
-    [format "%.2f x %.2f um, %.3f:1, %.2f%% from 2:1 (limit 1%%), core height/width setting %s" \
-    $die_width $die_height $aspect $aspect_error $::env(CORE_ASPECT_RATIO)]
+set site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set dbu [$block getDbUnitsPerMicron]
+set grid_ok [expr {[$core dx] % $site_dbu == 0 && [$core dy] % $row_dbu == 0
+    && ([$core xMin] - [$die xMin]) % round(0.48 * $dbu) == 0 && ([$die xMax] - [$core xMax]) % round(0.48 * $dbu) == 0
+    && ([$core yMin] - [$die yMin]) % round(0.42 * $dbu) == 0 && ([$die yMax] - [$core yMax]) % round(0.42 * $dbu) == 0}]
+item [expr {[$die dx] == 2 * [$die dy] && $grid_ok && $::env(DIE_ASPECT_RATIO) == 2}] "die aspect" \
+    [format "%.2f x %.2f um = %.0f um2, %.4f:1 (plan exactly 2:1), %s rows and %s sites%s, setting %s" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+    [expr {double([$core dy]) / $row_dbu}] [expr {double([$core dx]) / $site_dbu}] \
+    [expr {$grid_ok ? ", margins on the pitches" : ", off the grid"}] $::env(DIE_ASPECT_RATIO)]
 
 # line buffers
 # The pin edge of each SRAM is measured from its placed pins, whatever the orientation says.
