@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 4_1_cts propagated
 estimate_parasitics -placement
 
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -46,6 +46,17 @@ proc open_stage {name {clocks ideal}} {
     read_constraints $clocks
 }
 
+# electrical repair
+# The constraints hold scan_en and test_mode by case analysis in every mode, so their nets carry no
+# slew and repair passes over them, yet sign-off holds them to the slew limit like any net. Their case
+# analysis is lifted for the repair and set again after it.
+proc repair_electrical {} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    set_case_analysis 0 $test_ports
+}
+
 # Until the tree is built, the SRAM clock pins are taken to run early by the advance that their taps
 # will have, so that read data and SRAM input hold are timed as they will be.
 proc set_sram_clock_advance {} {

@@ -20,10 +20,8 @@ foreach port [get_ports {scan_in* scan_out* scan_en test_mode}] {
 }
 
 # electrical repair
-# The constraints hold scan_en at 0, and repair passes over nets under case analysis unless told
-# otherwise, here and in every later repair. scan_en reaches every flop and clock gate, so its tree
-# is built here and checked.
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# scan_en reaches every flop and clock gate, so its tree is built here and checked.
+repair_electrical
 
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts "placement: scan_en port drives $scan_enable_loads pins"

@@ -18,7 +18,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt
 # timing repair on routed estimates
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -28,7 +28,7 @@ global_route -end_incremental
 # nets across the SRAM rows to begin with, so the electrical repair runs once more on the new routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_electrical
 detailed_placement
 global_route -end_incremental
 
