@@ -35,8 +35,9 @@ CTS_REPAIR_SETTINGS = SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN T
 GLOBAL_ROUTE_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
     ROUTING_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN \
     FILL_CELLS
-DETAIL_ROUTE_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES ROUTED_SETUP_MARGIN \
-    ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+DETAIL_ROUTE_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN \
+    SLEW_MARGIN CAP_MARGIN
 FILL_SETTINGS = SHIFT_SDC_FILE FILL_CONFIG
 FINAL_SETTINGS = SHIFT_SDC_FILE RCX_RULES
 GDS_SETTINGS = PLATFORM_DIR LAYOUT_TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES
@@ -57,7 +58,7 @@ define run_stage
 endef
 
 .PHONY: layout floorplan scan_swap pdn global_place place place_image early_place cts global_route \
-    detail_route fill final gds FORCE
+    detail_route eco fill final gds FORCE
 layout: gds place_image
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 scan_swap: $(PNR_DIR)/2_2_scan.odb
@@ -68,6 +69,7 @@ place_image: $(PNR_DIR)/place.png
 cts: $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_1_grt.odb
 detail_route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 fill: $(PNR_DIR)/6_1_fill.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
@@ -121,7 +123,13 @@ $(PNR_DIR)/5_2_route.inputs: flow/route_detail.tcl flow/load.tcl $(PNR_DIR)/5_1_
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.inputs
 	$(call run_stage,5_2_route,flow/route_detail.tcl)
 
-$(PNR_DIR)/6_1_fill.inputs: flow/fill.tcl flow/load.tcl $(PNR_DIR)/5_2_route.odb $(SDC_FILE) \
+$(PNR_DIR)/5_3_eco.inputs: flow/eco.tcl flow/load.tcl $(PNR_DIR)/5_2_route.odb $(SDC_FILE) \
+    $(SHIFT_SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(ECO_SETTINGS))
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.inputs
+	$(call run_stage,5_3_eco,flow/eco.tcl)
+
+$(PNR_DIR)/6_1_fill.inputs: flow/fill.tcl flow/load.tcl $(PNR_DIR)/5_3_eco.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(FILL_SETTINGS))
 $(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/6_1_fill.inputs

@@ -71,6 +71,8 @@ export MAX_ROUTING_LAYER = Metal5
 export MIN_CLOCK_ROUTING_LAYER = Metal3
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# repair on the routed design
 export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.05
 

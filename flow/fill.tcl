@@ -1,7 +1,7 @@
 # Metal fill
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage 5_2_route propagated
+open_stage 5_3_eco propagated
 
 density_fill -rules $::env(FILL_CONFIG)
 
