@@ -19,12 +19,16 @@ L4   11:14 S1, flow ec1fcfa               GDS           stage spread 4.28 ns    
 B1   12:00 RTL 56b34e4                    GDS           stage spread 0.87 ns                         stage_slack
 P1   12:36 B1 database                    sign-off      -- (see record)                              signoff_preview
 R1   13:21 commit 480bb41, clean checkout GDS, sign-off +0.308   0      0.056  0 (*)    0   2.87        release_candidate
+E1   15:51 main build's 5_1_grt, ffbef6e  GDS           +0.336   0      0.100  --       0   2.83        eco_first
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
 
 S1's slack is the synthesis report's, with ideal clocks and wire loads by
 fan-out. Its own layout estimate gave +0.13 ns for the same netlist, and
 placement of it gave +0.90 ns. L1 to L3 are ``signoff run --only
 slack,electrical`` on their routed databases.
+
+E1 is the first run of the separate ECO stage, and its figures are the
+flow's own final report.
 
 (*) R1's global route left 1,195 gcell edges over their adjusted capacity by
 2,356 tracks in all, every one with free tracks of the layer itself, so no

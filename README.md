@@ -51,6 +51,7 @@ project's sign-off. `build/` may be a link to a cache folder.
 | `make ci` | the test command, run by CI: bench, coverage and mutants, synthesis with its equivalence proof, the layout at full size to GDS, the early constraint run, the floorplan check, the routed checks of sign-off and the final netlist's equivalence proof |
 | `make synth` | synthesis into `build/synth/scaler.v` |
 | `make gds` | every layout stage from the floorplan to `build/pnr/6_final.gds`; a stage runs again when its inputs' content changes |
+| `make eco` | the repair on the routed design alone, from `build/pnr/5_2_route.odb` to `5_3_eco.odb`, with what it changed in `build/pnr/reports/5_3_eco.rpt` |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty for each corner, the final netlist, SPEF and SDC in `build/handoff` |
 
