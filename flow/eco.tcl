@@ -26,6 +26,12 @@ proc worst_slacks {} {
     }
     dict set slacks slew [sta::max_slew_violation_count]
     dict set slacks load [sta::max_capacitance_violation_count]
+
+    # The test ports' nets carry slew only with their case analysis lifted.
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    dict set slacks test_slew [sta::max_slew_violation_count]
+    set_case_analysis 0 $test_ports
     return $slacks
 }
 
@@ -124,7 +130,7 @@ foreach scene {slow fast shift_slow shift_fast} {
         lappend misses "$scene hold"
     }
 }
-foreach limit {slew load} {
+foreach limit {slew load test_slew} {
     if {[dict get $after $limit] > 0} {
         lappend misses "$limit limit"
     }
@@ -152,6 +158,7 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 puts $report [format "%-12s %13d %13d" "over slew" [dict get $before slew] [dict get $after slew]]
 puts $report [format "%-12s %13d %13d" "over load" [dict get $before load] [dict get $after load]]
+puts $report [format "%-12s %13d %13d" "test slew" [dict get $before test_slew] [dict get $after test_slew]]
 puts $report "Under the margins after the ECO: [expr {$misses eq {} ? "none" : [join $misses {, }]}]."
 puts $report ""
 set added_list {}
