@@ -6,8 +6,7 @@ foreach lib $::env(CORNER_LIB_FILES) {
 read_db $::env(ROUTED_DESIGN)
 set handoff $::env(HANDOFF_DIR)
 
-# constraints behind the tree
-set ::clock_tree_built 1
+# hand-off constraints, clocks propagated
 read_sdc $::env(VIEW_SDC)
 
 # parasitics handed on

@@ -3,8 +3,8 @@
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_RUN_DIR := $(HANDOFF_DIR)/run
 HANDOFF_SDC := $(HANDOFF_RUN_DIR)/scaler_func_model.sdc
-TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_typ_1p20V_25C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_typ_1p20V_25C.lib
 
 # The views are made from the layout as it stands and never rebuild it, so the target names no layout
 # file as a prerequisite. A missing file stops it instead.
@@ -23,6 +23,15 @@ define handoff_session
 	    || { tail -n 20 $(HANDOFF_RUN_DIR)/$(1).log; echo "handoff: $(1) failed"; exit 1; }
 endef
 
+# The SDC of a mode is the project's, run on the routed block with the tree built, and written out with
+# every port budget resolved to its reference pin. It sources no helper.
+define mode_sdc
+	$(call handoff_session,sdc_$(1),PROJECT_SDC=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/scaler_$(1).sdc \
+	    SLACK_RECORD=$(HANDOFF_RUN_DIR)/scaler_$(1).slack ROUTED_DESIGN=$(PNR_DIR)/6_final.odb \
+	    ROUTED_SPEF=$(HANDOFF_DIR)/scaler.spef,flow/handoff_sdc.tcl)
+	$(call handoff_written,scaler_$(1).sdc)
+endef
+
 # Each corner's view is written in a session that has only that corner's Liberty loaded. With more
 # than one, every view gets the slow corner's clock-to-output.
 define timing_view
@@ -36,17 +45,18 @@ handoff:
 	@mkdir -p $(HANDOFF_RUN_DIR)
 
 	@cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/scaler.gds
-	@cp $(SDC_FILE) $(HANDOFF_DIR)/scaler_func.sdc
-	@cp $(SHIFT_SDC_FILE) $(HANDOFF_DIR)/scaler_shift.sdc
-	$(call handoff_written,scaler.gds scaler_func.sdc scaler_shift.sdc)
+	$(call handoff_written,scaler.gds)
 
 	$(call handoff_session,views,ROUTED_DESIGN=$(PNR_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR), \
 	    flow/handoff_views.tcl)
 	$(call handoff_written,scaler.lef scaler.v scaler.spef)
 
+	$(call mode_sdc,func,$(SDC_FILE))
+	$(call mode_sdc,shift,$(SHIFT_SDC_FILE))
+
 # The timing views read the functional SDC without its driving cells, which the model would otherwise
 # count into every arc.
-	@grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_SDC)
+	@grep -v '^set_driving_cell' $(HANDOFF_DIR)/scaler_func.sdc > $(HANDOFF_SDC)
 	$(call timing_view,slow,$(SLOW_LIB_FILES))
 	$(call timing_view,typ,$(TYP_LIB_FILES))
 	$(call timing_view,fast,$(FAST_LIB_FILES))
