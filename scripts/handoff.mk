@@ -60,3 +60,11 @@ handoff:
 	$(call timing_view,slow,$(SLOW_LIB_FILES))
 	$(call timing_view,typ,$(TYP_LIB_FILES))
 	$(call timing_view,fast,$(FAST_LIB_FILES))
+
+# The stage table goes with the views whatever its verdict, which make stage_slack judges. A table
+# without its spread line stopped early and fails the target.
+	@CHECK_REPORT=$(HANDOFF_DIR)/stage_slack.rpt $(STAGE_SLACK) > $(HANDOFF_RUN_DIR)/stage_slack.log 2>&1; \
+	    grep -q '^spread of stages' $(HANDOFF_DIR)/stage_slack.rpt \
+	    || { tail -n 5 $(HANDOFF_RUN_DIR)/stage_slack.log; echo "handoff: stage_slack.rpt is not complete"; exit 1; }
+	$(call handoff_written,stage_slack.rpt)
+	@tail -n 2 $(HANDOFF_DIR)/stage_slack.rpt

@@ -29,9 +29,11 @@ floorplan_check:
 	$(call run_check,floorplan_check,FLOORPLAN_DESIGN=$(FLOORPLAN_DESIGN) PLACED_DESIGN=$(PLACED_DESIGN) \
 	    $(PNR) scripts/layout_checks/floorplan_check.tcl)
 
+# The hand-off views carry the same table.
+STAGE_SLACK = ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) $(PNR) scripts/layout_checks/stage_slack.tcl
+
 stage_slack:
-	$(call run_check,stage_slack,ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) \
-	    $(PNR) scripts/layout_checks/stage_slack.tcl)
+	$(call run_check,stage_slack,$(STAGE_SLACK))
 
 tm2_check:
 	$(call run_check,tm2_check,$(CHECK_PYTHON) scripts/layout_checks/tm2_check.py $(FINAL_GDS) $(DESIGN_NAME))
