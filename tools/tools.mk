@@ -69,3 +69,9 @@ PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 3 --build-threads 3 --seed 1
 SCAN_SHIFT_SIM = $(CHECK_SIM) --top scan_shift_tb
 XCHECK_SIM = $(CHECK_SIM) --top xcheck_tb
+
+# hand-off read-back
+# The timer's warnings that the read-back lets pass. STA-9716 is scan_out without arcs in the functional
+# Liberty views, which the read-back also checks by name. STA-1556 is a session with two modes telling
+# that commands without a scene take the first one.
+export HANDOFF_ALLOWED_WARNINGS = STA-9716 STA-1556
