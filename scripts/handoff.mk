@@ -8,7 +8,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # The views are made from the layout as it stands and never rebuild it, so the target names no layout
 # file as a prerequisite. A missing file stops it instead.
-.PHONY: handoff
+.PHONY: handoff handoff_check
 
 # Each file named must exist and hold something, or the target fails.
 define handoff_written
@@ -40,6 +40,14 @@ define timing_view
 	$(call handoff_written,scaler_$(1).lib)
 endef
 
+# The read-back keeps its report and log with the views. It can also run on its own, on the views as
+# they stand.
+HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN_DIR=$(HANDOFF_RUN_DIR) $(PNR) flow/handoff_check.tcl
+handoff handoff_check: LAYCHK_DIR = $(HANDOFF_RUN_DIR)
+
+handoff_check:
+	$(call run_check,handoff_check,$(HANDOFF_CHECK))
+
 handoff:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_RUN_DIR)
@@ -68,3 +76,5 @@ handoff:
 	    || { tail -n 5 $(HANDOFF_RUN_DIR)/stage_slack.log; echo "handoff: stage_slack.rpt is not complete"; exit 1; }
 	$(call handoff_written,stage_slack.rpt)
 	@tail -n 2 $(HANDOFF_DIR)/stage_slack.rpt
+
+	$(call run_check,handoff_check,$(HANDOFF_CHECK))
