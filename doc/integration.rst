@@ -7,14 +7,66 @@ array, the DSI receiver, the timing controller and the source drivers.
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff``: the GDS, the LEF
-abstract, Liberty timing views for the slow, typical and fast corners, the
-final netlist, one SPEF and the SDC of each mode. The kit has one set of
-extraction rules, so the one SPEF serves every corner. The Liberty arcs count
-from the ``clk`` port and so include the block's clock insertion delay (about
-2.4 ns at the slow corner), and they carry no derate, so the chip's SDC applies
-its own. Scan ports have no arcs in these functional views. The SDC copies
-source the sign-off command's SDC procedures (``at_mean_arrival``).
+``make handoff`` builds the views of the routed block into ``build/handoff``
+and then reads them all back in a fresh session. It takes about a minute.
+
+===================== ======================================= ================================================
+file                  content                                 how it is made
+===================== ======================================= ================================================
+``scaler.gds``        layout with the kit's cells and SRAMs   copy of the layout flow's final GDS
+``scaler.lef``        abstract: outline, pins, obstructions   ``write_abstract_lef`` on the routed database
+``scaler.v``          final netlist, flat                     ``write_verilog`` on the routed database, without
+                                                              fill and tap cells (antenna diodes stay in)
+``scaler.spef``       parasitics for every corner             extraction of the routed database with the
+                                                              kit's rules
+``scaler_slow.lib``   timing model, 1.08 V, 125 C             ``write_timing_model`` on the routed database
+                                                              and the SPEF, from ``scaler_func.sdc`` without
+                                                              driving cells, with only that corner's Liberty
+                                                              loaded
+``scaler_typ.lib``    timing model, 1.20 V, 25 C              as the slow view
+``scaler_fast.lib``   timing model, 1.32 V, -40 C             as the slow view
+``scaler_func.sdc``   constraints of the functional mode      ``flow/handoff_sdc.tcl``, which runs the
+                                                              project's functional SDC on the routed database
+                                                              with the tree built and writes it out resolved
+``scaler_shift.sdc``  constraints of scan shift               as the functional SDC, from the shift SDC
+``stage_slack.rpt``   worst setup slack of each lane stage    the table of ``make stage_slack``, slow corner,
+                      and the port paths                      handed on whatever its verdict
+``run/``              session logs, the read-back report      the sessions above
+                      and the model's SDC
+===================== ======================================= ================================================
+
+The kit has one set of extraction rules, so the one SPEF serves every
+corner. The Liberty arcs count from the ``clk`` port and so include the
+block's clock insertion delay (about 2.4 ns at the slow corner), and they
+carry no derate, so the chip's SDC applies its own. Scan ports have no arcs
+in these functional views.
+
+The SDC files are plain SDC and source nothing. The project's own SDC counts
+every port budget from the mean clock arrival at the registers, through a
+procedure of the sign-off command. In the hand-off files each budget is given
+against the clock pin of the register nearest that mean (``-reference_pin``),
+so it holds at every corner, and a comment above it gives the mean arrival
+at the slow and fast corners. For example, the functional file of the
+current layout times ``gram_rd_data`` against the clock pin of
+``u_lane2.s2_kept[1][5]$_DFF_P_``, the register nearest the mean ``clk``
+arrival of 2.307 ns at the slow corner. The block therefore takes the data to
+settle at most about 7.5 ns (5.2 + 2.3) after the ``clk`` edge at its port.
+The register names change with every layout. The exceptions name the
+synchronizer and staged-set cells one by one, each with its reason as a
+comment, and ports and clocks are named as in the project's SDC.
+
+The read-back (``make handoff_check`` runs it alone on the views as they
+stand) reads the LEF over the kit's technology LEF, the three Liberty views,
+the netlist linked against the kit's cells and the SRAM views, the SDC of
+each mode and the SPEF. It fails on any error or warning but two: the
+warning that ``scan_out`` has no arcs in the Liberty views, and the one that
+a session with two modes gives for commands that name no scene. It also fails
+where the pins of the LEF or a Liberty view differ from the netlist's ports,
+where a net with a load has no parasitics, or where the worst setup or hold
+slack of a mode at the slow or fast corner differs by more than 0.5 ps from
+the project's SDC on the routed database. The top four read data bits of
+each line-buffer SRAM (``A_DOUT[60]`` to ``A_DOUT[63]``) drive nothing, so
+their 24 nets have no parasitics.
 
 Neighbours
 ----------

@@ -52,7 +52,7 @@ project's sign-off. `build/` may be a link to a cache folder.
 | `make synth` | synthesis into `build/synth/scaler.v` |
 | `make gds` | every layout stage from the floorplan to `build/pnr/6_final.gds`; a stage runs again when its inputs' content changes |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty for each corner, the final netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty for each corner, the final netlist, SPEF, a self-contained SDC for each mode and the stage-slack table in `build/handoff`, then reads them all back |
 
 ## Documents
 
