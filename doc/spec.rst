@@ -280,14 +280,18 @@ RTL freeze
 The RTL is frozen as of commit 480bb41 (the files under rtl/ last changed in
 56b34e4). From there on, a change to the design is made as an ECO on the
 routed database, with any RTL change as a patch beside it. The outline is
-fixed with it, from the frozen netlist at 62% utilization:
+fixed with it, from the frozen netlist as it is placed (every flop at its
+scan twin's area) at 62% utilization and an exactly 2:1 die. The derivation
+is in the floorplan document, section Outline.
 
-======================= ==================================
+======================= ==========================================
 figure                  value
-======================= ==================================
-standard cells          1,512,210 um2 at the floorplan
+======================= ==========================================
+standard cells          1,742,305 um2 with scan flops (1,512,210
+                        um2 as synthesized)
 line-buffer SRAMs       900,614 um2 (six macros)
-die                     2810.40 x 1417.50 um (1.983:1)
-core                    2790.24 x 1394.82 um, from (10.08, 11.34)
-utilization             62.00% of the core at the floorplan
-======================= ==================================
+core                    2936.64 x 1451.52 um (6,118 sites, 384 rows),
+                        from (13.44, 15.12)
+die                     2963.52 x 1481.76 um = 4.391 mm2, 2:1
+utilization             62.00% of the core, as placed
+======================= ==========================================
