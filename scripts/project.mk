@@ -19,8 +19,8 @@ early_synth: $(SYNTH_DIR)/scaler.v
 
 ci: ci_function equiv early_place floorplan_check ci_layout equiv_final
 
-# The project's own checks, beside the sign-off command
-own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check
+# The project's own checks beside the sign-off command, and the hand-off views read back
+own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff
 
 # Every level from a clean checkout to GDS, then the whole sign-off run and the own checks. make -k
 # lets every check report before the run fails.
