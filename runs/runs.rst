@@ -20,6 +20,8 @@ B1   12:00 RTL 56b34e4                    GDS           stage spread 0.87 ns    
 P1   12:36 B1 database                    sign-off      -- (see record)                              signoff_preview
 R1   13:21 commit 480bb41, clean checkout GDS, sign-off +0.308   0      0.056  0 (*)    0   2.87        release_candidate
 E1   15:51 main build's 5_1_grt, ffbef6e  GDS           +0.336   0      0.100  --       0   2.83        eco_first
+O1   15:46 S1, flow 716b2e4               GDS, sign-off +0.305   0      0.070  0 (*)    0   2.84        outline
+O2   16:05 S1, flow f5285cc               GDS, sign-off +0.867   0      0.080  0 (*)    0   2.83        outline
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
 
 S1's slack is the synthesis report's, with ideal clocks and wire loads by
@@ -30,7 +32,11 @@ slack,electrical`` on their routed databases.
 E1 is the first run of the separate ECO stage, and its figures are the
 flow's own final report.
 
-(*) R1's global route left 1,195 gcell edges over their adjusted capacity by
+(*) O1 and O2 left 320 and 201 such edges (579 and 449 tracks), all with
+free tracks of their own layer. O1 and O2 are on the 2:1 outline at 62% with
+scan flops counted, and their sign-off figures are from ``--only`` runs.
+
+R1's global route left 1,195 gcell edges over their adjusted capacity by
 2,356 tracks in all, every one with free tracks of the layer itself, so no
 edge is over its real capacity. The edges lie at the mouth of the west street
 beside ``u_lb0``, where the fill data of ``u_lbuf_ctrl`` and the host
