@@ -10,7 +10,7 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The checks read the layout as it stands and never rebuild it, so they name no layout file as a
 # prerequisite. A missing file fails the check instead.
-.PHONY: floorplan_check stage_slack tm2_check layout_figures
+.PHONY: floorplan_check stage_slack tm2_check layout_figures clock_tree
 
 # Each check writes its items to a report beside the session log. It passes only when the session
 # ends well and the report's last line is its own PASS, so a session that stops early fails.
@@ -44,3 +44,10 @@ layout_figures:
 	    $(PNR) scripts/layout_checks/layout_figures.tcl)
 	$(call run_check,layout_figures_fast,CORNER=fast ROUTED_DESIGN=$(ROUTED_DESIGN) \
 	    $(PNR) scripts/layout_checks/layout_figures.tcl)
+
+# The clk tree's insertion by part and its arrivals by group, one corner a session.
+clock_tree:
+	$(call run_check,clock_tree_slow,CORNER=slow ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) \
+	    $(PNR) scripts/layout_checks/clock_tree.tcl)
+	$(call run_check,clock_tree_fast,CORNER=fast ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) \
+	    $(PNR) scripts/layout_checks/clock_tree.tcl)
