@@ -20,6 +20,7 @@ B1   12:00 RTL 56b34e4                    GDS           stage spread 0.87 ns    
 P1   12:36 B1 database                    sign-off      -- (see record)                              signoff_preview
 R1   13:21 commit 480bb41, clean checkout GDS, sign-off +0.308   0      0.056  0 (*)    0   2.87        release_candidate
 E1   15:51 main build's 5_1_grt, ffbef6e  GDS           +0.336   0      0.100  --       0   2.83        eco_first
+C1   16:38 be5ae56, clock RC of Metal4    GDS           +0.497   --     0.072  --       --  --          clock_tree
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
 
 S1's slack is the synthesis report's, with ideal clocks and wire loads by
