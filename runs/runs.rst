@@ -8,21 +8,22 @@ SRAMs. Overflow is the global router's at the end of global routing and DRC
 the router's own count after detailed routing. "--" means the run did not
 reach that stage or the figure was not recorded.
 
-==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
-run  time  inputs                         stage reached setup    TNS    hold   overflow DRC area (mm2)  record
-==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
-S1   10:06 RTL ec9738c                    synthesis     -0.672   -74.8  --     --       --  2.40        synth_first
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========run  time  inputs                         stage reached setup    TNS    hold   overflow DRC area (mm2)  record
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========S1   10:06 RTL ec9738c                    synthesis     -0.672   -74.8  --     --       --  2.40        synth_first
 L1   10:26 S1, flow ec3ed64               GDS           -0.116   --     0.034  --       0   2.83        layout_first
 L2   10:57 S1, flow 723cd01               GDS           -0.0002  --     0.050  --       0   2.83        layout_first
 L3   11:19 S1, flow c79d0d9               GDS           +0.029   0      0.074  --       0   2.83        layout_first
-L4   11:14 S1, flow ec1fcfa               GDS           stage spread 4.28 ns                         stage_slack
-B1   12:00 RTL 56b34e4                    GDS           stage spread 0.87 ns                         stage_slack
-P1   12:36 B1 database                    sign-off      -- (see record)                              signoff_preview
+L4   11:14 S1, flow ec1fcfa               GDS           --       --     --     --       --  --          stage_slack
+B1   12:00 RTL 56b34e4                    GDS           --       --     --     --       --  --          stage_slack
+P1   12:36 B1 database                    sign-off      --       --     --     --       --  --          signoff_preview
 R1   13:21 commit 480bb41, clean checkout GDS, sign-off +0.308   0      0.056  0 (*)    0   2.87        release_candidate
 E1   15:51 main build's 5_1_grt, ffbef6e  GDS           +0.336   0      0.100  --       0   2.83        eco_first
 O1   15:46 S1, flow 716b2e4               GDS, sign-off +0.305   0      0.070  0 (*)    0   2.84        outline
 O2   16:05 S1, flow f5285cc               GDS, sign-off +0.867   0      0.080  0 (*)    0   2.83        outline
-==== ===== ============================== ============= ======== ====== ====== ======== === =========== ==================
+C1   16:38 be5ae56, clock RC of Metal4    GDS           +0.497   --     0.072  --       --  --          clock_tree
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
+L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
+figures are in its record.
 
 S1's slack is the synthesis report's, with ideal clocks and wire loads by
 fan-out. Its own layout estimate gave +0.13 ns for the same netlist, and
