@@ -54,16 +54,16 @@ held by the host. ``host_ready`` is low while the ``clk`` domain is in reset.
 
 ``WINDOW`` (``host_cmd`` = 1) sets the write window and its store:
 
-============ ============= ==================================================
-bits         field         meaning
-============ ============= ==================================================
-[10:0]       ``COL_START`` first column, in pixels of the store
-[21:11]      ``COL_END``   last column, included
+============ ============== ==================================================
+bits         field          meaning
+============ ============== ==================================================
+[10:0]       ``COL_START``  first column, in pixels of the store
+[21:11]      ``COL_END``    last column, included
 [33:22]      ``PAGE_START`` first row
-[45:34]      ``PAGE_END``  last row, included
-[63:46]      ``BASE``      word address of the store's pixel (0, 0)
-[73:64]      ``STRIDE``    words from one row of the store to the next
-============ ============= ==================================================
+[45:34]      ``PAGE_END``   last row, included
+[63:46]      ``BASE``       word address of the store's pixel (0, 0)
+[73:64]      ``STRIDE``     words from one row of the store to the next
+============ ============== ==================================================
 
 Pixel beats (``host_cmd`` = 0) then fill the window row by row, left to
 right, from (``COL_START``, ``PAGE_START``). Beats run on across rows: a window
