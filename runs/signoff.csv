@@ -5,8 +5,14 @@ scaler,bench_pixels_per_cycle,4
 scaler,cell_area_um2,1.92826e+06
 scaler,core_area_um2,4.26259e+06
 scaler,die_area_um2,4.39123e+06
+scaler,excepted_endpoints,3572
+scaler,exceptions,13
 scaler,hold_slack_ns,0.080137
+scaler,max_delays_ns,8
 scaler,period_ns,8
+scaler,power_mw,114.055
 scaler,setup_slack_ns,0.867272
 scaler,synth_cells,92833
 scaler,throughput_mpixel_s,500
+scaler,timed_endpoints,75725
+scaler,wire_length_um,7.24937e+06
