@@ -183,8 +183,11 @@ if {$violations + $antenna_violations > 0} {
     error "ECO left $violations router violations and $antenna_violations antenna violations"
 }
 
+# The copy keeps the routed database's date, which would leave it older than its own input list and
+# make the stage run again on every call, so it is dated now.
 if {$nothing_changed} {
     file copy -force $results/5_2_route.odb $results/5_3_eco.odb
+    file mtime $results/5_3_eco.odb [clock seconds]
 } else {
     write_db $results/5_3_eco.odb
 }
