@@ -21,6 +21,8 @@ E1   15:51 main build's 5_1_grt, ffbef6e  GDS           +0.336   0      0.100  -
 O1   15:46 S1, flow 716b2e4               GDS, sign-off +0.305   0      0.070  0 (*)    0   2.84        outline
 O2   16:05 S1, flow f5285cc               GDS, sign-off +0.867   0      0.080  0 (*)    0   2.83        outline
 C1   16:38 be5ae56, clock RC of Metal4    GDS           +0.497   --     0.072  --       --  --          clock_tree
+R2   16:59 commit 4e6e691, clean checkout GDS, sign-off +0.867   0      0.080  0 (*)    0   2.83        release
+R3   18:40 commit f012ada, clean checkout GDS, sign-off +0.867   0      0.080  0 (*)    0   2.83        release
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
 figures are in its record.
@@ -35,7 +37,8 @@ flow's own final report.
 
 (*) O1 and O2 left 320 and 201 such edges (579 and 449 tracks), all with
 free tracks of their own layer. O1 and O2 are on the 2:1 outline at 62% with
-scan flops counted, and their sign-off figures are from ``--only`` runs.
+scan flops counted, and their sign-off figures are from ``--only`` runs. R2
+and R3 are whole ``make signoff`` runs that rebuilt O2's layout exactly.
 
 R1's global route left 1,195 gcell edges over their adjusted capacity by
 2,356 tracks in all, every one with free tracks of the layer itself, so no
