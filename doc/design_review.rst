@@ -31,7 +31,8 @@ covers it. Testbench runs are named by their ``+test=`` argument.
        register, six lane stages, merge), each carrying 4 to 5 ns of logic at
        the slow corner. The frozen latency is 10 cycles.
      - Stage-slack table of the lane pipeline from the routed database
-       (``make stage_slack``). Run R1: spread 0.891 ns.
+       (``make stage_slack``). Run R3: spread 0.682 ns, from stage 4
+       (0.994 ns) to stage 3 (1.676 ns).
    * - R3
      - Native windows that meet inside a beat need two GRAM words in one slot,
        and the fill falls behind.
@@ -83,9 +84,10 @@ covers it. Testbench runs are named by their ``+test=`` argument.
      - medium
      - The SRAM clock pins are fed about 1 ns ahead of the flops around them.
      - Hold at both corners on the SRAM pins in the routed timing, and the
-       count of hold buffers on the fill path. Run R1: hold met at every
-       corner, and none of the 5,787 hold buffers lies on a path into an
-       SRAM input.
+       count of hold buffers on the fill path. Run R3: hold met at every
+       corner, and none of the 4,193 hold buffers lies on a path into an
+       SRAM input (each of the 1,704 SRAM input pins traced back through
+       buffers, inverters and delay cells).
    * - S1
      - The host formatter had no rule for where native pixels go, so native
        content could overwrite the low-resolution plane or arrive too late.

@@ -66,9 +66,10 @@ the core onto the row grid, and its width a whole number of sites, so exactly
 2:1 holds only when the rows in the die's height are a multiple of four. The
 margins across then take up the rest. Three buffers of 784.48 um leave
 2936.64 - 2353.44 = 583.2 um of core width, so two streets of 291.6 um. The
-north band is 150 um deep before the north row's pin edge is snapped to a
-row. The synthesized logic is smaller than the plan's estimate (1.51 mm2 of
-cells against 2.0), so the die is 4.39 mm2 against the plan's 4.7.
+north band is set to 150 um and comes out 148.86 um deep once the north row
+is snapped to the row grid. The synthesized logic is smaller than the plan's
+estimate (1.51 mm2 of cells against 2.0), so the die is 4.39 mm2 against the
+plan's 4.7.
 
 Pins
 ----
@@ -87,12 +88,18 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the east edge and is built as one tree. The
-SRAM clock pins sit on earlier taps, 1.2 ns ahead of the flops around them (at
-1.0 ns the west SRAM reads missed after routing). The SRAM read then has 1.4 ns
-of slack at the slow corner, and the SRAM's input hold (``A_DIN`` and ``A_BM``
-up to 1.05 ns at the slow corner, ``A_ADDR`` 0.85 ns) is met without hundreds
-of hold buffers. ``hclk`` has its own small tree at the west end, delayed to
-about 0.45 ns behind ``clk`` with eight delay cells. The shift mode times the
+tree builder runs a trunk of five cells from the port to x = 1331 um, near
+the core centre, in 0.554 ns at the slow corner, and every flop shares it.
+The flops see 2.18 to 2.50 ns of insertion at the slow corner (0.321 ns of
+skew) and 0.96 to 1.19 ns at the fast corner (0.234 ns). The tree is
+balanced to 0.104 ns on placement estimates, and the rest of the skew
+appears once the clock nets are routed. The SRAM clock pins sit on earlier
+taps, 1.2 ns ahead of the flops around them (at 1.0 ns the west SRAM reads
+missed after routing). The SRAM read then has 1.2 ns of slack at the slow
+corner, and the SRAM's input hold (``A_DIN`` and ``A_BM`` up to 1.05 ns at
+the slow corner, ``A_ADDR`` 0.85 ns) is met without hundreds of hold
+buffers. ``hclk`` has its own small tree at the west end, delayed to about
+0.64 ns behind ``clk`` at the slow corner with five delay cells. The shift mode times the
 two clocks together, and matching the trees replaced about 1,800 hold buffers
 by a handful. Every register bank and pipeline group sits behind a clock gate
 (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.

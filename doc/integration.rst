@@ -37,7 +37,7 @@ file                  content                                 how it is made
 
 The kit has one set of extraction rules, so the one SPEF serves every
 corner. The Liberty arcs count from the ``clk`` port and so include the
-block's clock insertion delay (about 2.4 ns at the slow corner), and they
+block's clock insertion delay (about 2.3 ns at the slow corner), and they
 carry no derate, so the chip's SDC applies its own. Scan ports have no arcs
 in these functional views.
 
@@ -46,14 +46,15 @@ every port budget from the mean clock arrival at the registers, through a
 procedure of the sign-off command. In the hand-off files each budget is given
 against the clock pin of the register nearest that mean (``-reference_pin``),
 so it holds at every corner, and a comment above it gives the mean arrival
-at the slow and fast corners. For example, the functional file of the
-current layout times ``gram_rd_data`` against the clock pin of
-``u_lane2.s2_kept[1][5]$_DFF_P_``, the register nearest the mean ``clk``
-arrival of 2.307 ns at the slow corner. The block therefore takes the data to
-settle at most about 7.5 ns (5.2 + 2.3) after the ``clk`` edge at its port.
-The register names change with every layout. The exceptions name the
-synchronizer and staged-set cells one by one, each with its reason as a
-comment, and ports and clocks are named as in the project's SDC.
+at the slow and fast corners. For example, the functional file of run R3
+times ``gram_rd_data`` against the clock pin of
+``u_fetch_sched.row_base[6]$_DFFE_PP0P_``, the register nearest the mean
+``clk`` arrival of 2.188 ns at the slow corner as the layout session reads
+it. The block therefore takes the data to settle at most about 7.4 ns
+(5.2 + 2.2) after the ``clk`` edge at its port. The register names change
+with every layout. The exceptions name the synchronizer and staged-set cells
+one by one, each with its reason as a comment, and ports and clocks are
+named as in the project's SDC.
 
 The read-back (``make handoff_check`` runs it alone on the views as they
 stand) reads the LEF over the kit's technology LEF, the three Liberty views,

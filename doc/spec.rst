@@ -150,6 +150,11 @@ latency is therefore 10 cycles, and the line's ``WIDTH / 4`` beats follow on
 consecutive cycles with ``sd_valid`` high. ``sd_line`` is high with the last
 beat of each line.
 
+The testbench checks this latency cycle by cycle on every line of every run,
+against the reference model. Its twelve runs pass on the RTL, and with the
+same check on the synthesized netlist and on the final netlist of the layout
+(four start states each, at gate level). All three give 10 cycles (run R3).
+
 Rules for the timing controller:
 
 * ``tcon_frame_start`` comes at least 700 cycles before the first
