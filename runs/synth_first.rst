@@ -22,5 +22,5 @@ s3 spreads, s4 into s5). The synthesis estimate of the layout put the clock at
 setup at this point. Keeping registers as written cost 54 flops and 906 cells
 (1%) against a free register policy.
 
-eqcheck proved the netlist equal to the RTL (exit 0), and the early sign-off
+The equivalence check proved the netlist equal to the RTL (exit 0), and the early sign-off
 run on it passed lock, sdc, constrained and exceptions.
