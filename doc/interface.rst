@@ -85,6 +85,10 @@ the first one launched exactly 10 cycles after the edge that sampled its
 ``tcon_line_start``. ``sd_line`` is high with the last beat. Between lines,
 ``sd_valid``, ``sd_line`` and ``sd_data`` are 0.
 
+From release 1.1, while the active ``CTRL.BLANK`` is 1, ``sd_data`` is 0 on
+every beat. ``sd_valid`` and ``sd_line`` keep their timing, so the panel sees
+black lines at the usual rate.
+
 Timing controller
 -----------------
 
@@ -106,7 +110,7 @@ Reads always return the staged value.
 =========== ================= ====== =================================================== =============
 offset      name              access fields                                              reset
 =========== ================= ====== =================================================== =============
-0x000       ``CTRL``          staged [0] ``ENABLE``                                      0
+0x000       ``CTRL``          staged [0] ``ENABLE``, [1] ``BLANK`` (from release 1.1)    0, 0
 0x004       ``COMMIT``        W      [0] write 1 to request a commit; no effect while    0
                                      pending. Reads 0.
 0x008       ``STATUS``        R      [0] ``PENDING``, [1] ``UNDERRUN``, [2] ``SCANNING``  0
@@ -125,6 +129,15 @@ offset      name              access fields                                     
 ``GEOMETRY`` holds ``WIDTH`` in bits [10:3] and ``HEIGHT`` in [27:17], so the
 register reads as the pixel counts themselves (1080 and 2400 at reset). Widths
 of 8 to 1080 and heights of 2 to 2400 are supported.
+
+``CTRL.BLANK`` (from release 1.1) is staged like ``ENABLE``: a read returns
+the staged value, a write while ``STATUS.PENDING`` is 1 gets ERROR and is not
+made, and ``hresetn`` clears the staged bit with the rest of the set. It is
+applied at the frame start at which its commit lands, and ``rst_n`` clears the
+active bit. While the active bit is 1, every beat on ``sd_data`` is 0.
+``sd_valid``, ``sd_line``, the line timing, the GRAM reads and ``STATUS``
+(``UNDERRUN`` included) do not depend on it. Release 1.0 reads bit 1 as 0 and
+ignores it.
 
 ``STATUS.PENDING`` is 1 from the ``COMMIT`` write until the synchronized
 acknowledge has fallen. ``UNDERRUN`` is set when a line start finds a row of
@@ -146,6 +159,11 @@ two windows covering one pixel                the enabled window of higher index
 native read and low-resolution fetch          the native read of a beat always takes its slot
 two low-resolution rows being fetched         alternate slots between their buffers
 frame start and a pending commit              the set is copied in that cycle and used from that frame
+commit changing ``BLANK`` during a frame      (from release 1.1) the frame ends with the old ``BLANK``;
+                                              the new one holds from the first beat of the next frame
+                                              start that takes the commit
+``BLANK`` and ``ENABLE`` 0                    no beats are sent, as with ``BLANK`` 0
+``BLANK`` and a line with an underrun         the line is black; ``STATUS.UNDERRUN`` is set as ever
 line start and an incomplete window row       the line is sent on time, ``STATUS.UNDERRUN`` set
 ``WINDOW`` command and earlier pixels         the earlier pixels are written first
 ============================================= ===========================================================

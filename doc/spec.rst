@@ -139,6 +139,18 @@ Output merge
   Each output pixel is the interpolated value if its window is scaled, and the
   native store's pixel if it is native.
 
+Blank (from release 1.1)
+  While the active ``BLANK`` bit is 1, every pixel of every beat is 0 (black).
+  ``sd_valid``, ``sd_line``, the line timing, the latency of 10 cycles, the
+  GRAM reads and ``STATUS`` are the same as with ``BLANK`` at 0: only the
+  pixel values change. ``BLANK`` is a staged bit of ``CTRL`` and takes effect
+  at the frame start at which its commit is applied, with the rest of the
+  set. Since a frame start never falls within a line's beats, the first
+  black beat is the first beat of that frame, and the last black beat is the
+  last beat of the frame before the commit that clears it. The panel team
+  uses it to send black while the panel changes mode, with the line timing
+  running on.
+
 Scan-out
 --------
 
@@ -232,7 +244,8 @@ frame on and raises the acknowledge, which returns through a two-flop
 synchronizer. The request then falls, and the acknowledge after it. The staged
 set is held while the request or the synchronized acknowledge is high, so the
 copy is a qualified crossing. A write to a staged register while a commit is
-pending gets an ERROR response and changes nothing.
+pending gets an ERROR response and changes nothing. From release 1.1 the set
+holds ``BLANK`` too, which crosses with it.
 
 Resets
 ------
