@@ -81,3 +81,26 @@ XCHECK_SIM = $(CHECK_SIM) --top xcheck_tb
 # Liberty views, which the read-back also checks by name. STA-1556 is a session with two modes telling
 # that commands without a scene take the first one.
 export HANDOFF_ALLOWED_WARNINGS = STA-9716 STA-1556
+
+# synthesis of the ECO's patched copy
+# The same script as release 1.0 on the sources that make eco_src patched. Their list is read from the
+# patched design list when the rule runs, since the copy is made by then.
+ECO_SYNTH_DIR := $(BUILD_DIR)/eco/synth
+ECO_SYNTH_SDC := $(BUILD_DIR)/eco/src/constraints/scaler_func.sdc
+ECO_RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(BUILD_DIR)/eco/src/design.json"))["files"]))')
+
+$(ECO_SYNTH_DIR)/scaler.inputs: tools/synth.tcl eco_src FORCE
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@md5sum tools/synth.tcl $(ECO_SYNTH_SDC) $(BUILD_DIR)/eco/src/design.json $(ECO_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_DIR)/scaler.v: $(ECO_SYNTH_DIR)/scaler.inputs
+	rm -rf $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
+	mkdir -p $(ECO_SYNTH_DIR)
+	gatesyn --run-record $(ECO_SYNTH_DIR)/synth.run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_SDC) \
+	    $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(ECO_SYNTH_DIR)/synth.log || true
+	cat $(ECO_SYNTH_DIR)/reports/summary.txt
+
+.PHONY: eco_synth
+eco_synth: $(ECO_SYNTH_DIR)/scaler.v
