@@ -8,8 +8,10 @@ SRAMs. Overflow is the global router's at the end of global routing and DRC
 the router's own count after detailed routing. "--" means the run did not
 reach that stage or the figure was not recorded.
 
-==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========run  time  inputs                         stage reached setup    TNS    hold   overflow DRC area (mm2)  record
-==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========S1   10:06 RTL ec9738c                    synthesis     -0.672   -74.8  --     --       --  2.40        synth_first
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
+run  time  inputs                         stage reached setup    TNS    hold   overflow DRC area (mm2)  record
+==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
+S1   10:06 RTL ec9738c                    synthesis     -0.672   -74.8  --     --       --  2.40        synth_first
 L1   10:26 S1, flow ec3ed64               GDS           -0.116   --     0.034  --       0   2.83        layout_first
 L2   10:57 S1, flow 723cd01               GDS           -0.0002  --     0.050  --       0   2.83        layout_first
 L3   11:19 S1, flow c79d0d9               GDS           +0.029   0      0.074  --       0   2.83        layout_first
@@ -24,6 +26,7 @@ C1   16:38 be5ae56, clock RC of Metal4    GDS           +0.497   --     0.072  -
 R2   16:59 commit 4e6e691, clean checkout GDS, sign-off +0.867   0      0.080  0 (*)    0   2.83        release
 R3   18:40 commit f012ada, clean checkout GDS, sign-off +0.867   0      0.080  0 (*)    0   2.83        release
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
+
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
 figures are in its record.
 
