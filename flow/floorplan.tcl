@@ -29,59 +29,41 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is exactly DIE_ASPECT_RATIO wide for each unit of height, and holds whole rows and sites.
-# Margins are whole routing pitches across (0.48 um) and whole rows up, so that tracks laid from the
-# die's corner stay on the cells' grid. The floorplan would otherwise lift the core onto the row grid and
-# take the die's lower edge off zero. Of the outlines that meet those rules we take the one
-# whose utilization lies nearest CORE_UTILIZATION, with the smallest margins on a tie.
+# The die and core are fixed settings. The core must hold whole rows and sites, and its margins must be
+# whole routing pitches across (0.48 um) and whole rows up, so that tracks laid from the die's corner
+# stay on the cells' grid.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
         break
     }
 }
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set pitch_x [expr {round(0.48 * $dbu)}]
 set site_dbu [$site getWidth]
 set row_dbu [$site getHeight]
-set placed_area [expr {$cell_area + $macro_area}]
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT_RATIO)
-set margin_min [expr {round($::env(CORE_MARGIN) * $dbu)}]
-set margin_x_min [expr {int(ceil(double($margin_min) / $pitch_x)) * $pitch_x}]
-set margin_y_min [expr {int(ceil(double($margin_min) / $row_dbu)) * $row_dbu}]
-set rows_estimate [expr {sqrt($placed_area / $target / $aspect) / $row_height}]
-set best {}
-for {set rows [expr {int($rows_estimate) - 12}]} {$rows <= int($rows_estimate) + 12} {incr rows} {
-    for {set margin_y $margin_y_min} {$margin_y <= $margin_y_min + 4 * $row_dbu} {incr margin_y $row_dbu} {
-        set die_height [expr {$rows * $row_dbu + 2 * $margin_y}]
-        set die_width [expr {$aspect * $die_height}]
-        if {$die_width != int($die_width)} {
-            continue
-        }
-        set die_width [expr {int($die_width)}]
-        for {set margin_x $margin_x_min} {$margin_x <= $margin_x_min + 48 * $pitch_x} {incr margin_x $pitch_x} {
-            set core_width [expr {$die_width - 2 * $margin_x}]
-            if {$core_width % $site_dbu != 0} {
-                continue
-            }
-            set core_area [expr {double($core_width) * $rows * $row_dbu / $dbu / $dbu}]
-            set miss [expr {abs($placed_area / $core_area - $target)}]
-            if {$best eq "" || $miss < [lindex $best 0] - 1e-9} {
-                set best [list $miss $rows [expr {$core_width / $site_dbu}] $margin_x $margin_y]
-            }
-        }
-    }
+set pitch_x [expr {round(0.48 * $dbu)}]
+set site_width [expr {$site_dbu / double($dbu)}]
+set row_height [expr {$row_dbu / double($dbu)}]
+
+lassign [lmap value $::env(DIE_AREA) {expr {round($value * $dbu)}}] die_x0 die_y0 die_x1 die_y1
+lassign [lmap value $::env(CORE_AREA) {expr {round($value * $dbu)}}] core_x0 core_y0 core_x1 core_y1
+set rows [expr {($core_y1 - $core_y0) / $row_dbu}]
+set sites [expr {($core_x1 - $core_x0) / $site_dbu}]
+if {($core_x1 - $core_x0) % $site_dbu != 0 || ($core_y1 - $core_y0) % $row_dbu != 0
+        || ($core_x0 - $die_x0) % $pitch_x != 0 || ($die_x1 - $core_x1) % $pitch_x != 0
+        || ($core_y0 - $die_y0) % $row_dbu != 0 || ($die_y1 - $core_y1) % $row_dbu != 0} {
+    error "floorplan: core $::env(CORE_AREA) in die $::env(DIE_AREA) is not whole rows and sites\
+        with margins on the pitches"
 }
-if {$best eq ""} {
-    error "floorplan: no outline of whole rows and sites is $aspect:1"
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+
+# Stop if the rows moved the core off the settings.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+        ne [list $die_x0 $die_y0 $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1]} {
+    error "floorplan: laid die [$die xMin] [$die yMin] [$die xMax] [$die yMax] and core [$core xMin] [$core yMin]\
+        [$core xMax] [$core yMax] (dbu) differ from the settings"
 }
-lassign $best miss rows sites margin_x margin_y
-set margin_x [expr {double($margin_x) / $dbu}]
-set margin_y [expr {double($margin_y) / $dbu}]
-initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
-    -core_space [list $margin_y $margin_y $margin_x $margin_x]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
@@ -101,8 +83,9 @@ set die_uy [expr {double([$die yMax]) / $dbu}]
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um (%d rows, %d sites)" \
     $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $rows $sites]
 puts [format "floorplan: die %.2f x %.2f um = %.0f um2, %.4f:1, margins %.2f um across and %.2f um up, utilization %.2f%%" \
-    $die_ux $die_uy [expr {$die_ux * $die_uy}] [expr {$die_ux / $die_uy}] $margin_x $margin_y \
-    [expr {100.0 * $placed_area / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
+    $die_ux $die_uy [expr {$die_ux * $die_uy}] [expr {$die_ux / $die_uy}] \
+    [expr {double($core_x0 - $die_x0) / $dbu}] [expr {double($core_y0 - $die_y0) / $dbu}] \
+    [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
 
 # line buffers
 # u_lb0 to u_lb2 face south from under the north band, u_lb3 to u_lb5 face north from the south edge,
