@@ -13,7 +13,7 @@ The outline is a wide 2:1 rectangle at 62% utilization, counting standard
 cells and macros over the core. The six line buffers take 6 x 784.48 x 191.34
 um = 0.90 mm2. With the logic estimate of 2.0 mm2 the core is (2.0 + 0.90) /
 0.62 = 4.68 mm2, so about 3.06 x 1.53 mm. The figures measured at each run are
-in runs/, and the outline is fixed at RTL freeze.
+in the run records, and the outline has been fixed since RTL freeze.
 
 .. code-block:: text
 
@@ -38,13 +38,13 @@ band and the output bus to the south pins. Every buffer faces the lane band, so
 no signal crosses one (Metal1 to Metal4 are blocked over the SRAMs and Metal5
 runs across them only east to west).
 
-The outline is derived from the frozen netlist as it is placed, so every flop
-counts at the area of its scan twin (``sg13g2_sdfrbpq_1`` at 63.50 um2 in
+The outline was derived from the frozen netlist as it is placed, so every
+flop counts at the area of its scan twin (``sg13g2_sdfrbpq_1`` at 63.50 um2 in
 place of ``sg13g2_dfrbpq_1`` at 48.99 um2). Port buffers, the clock trees and
-repair come later and are not counted. The floorplan stage searches the
-outlines of whole rows (3.78 um) and sites (0.48 um) whose die is exactly
-twice as wide as it is tall, with margins of at least 10 um that are whole
-sites across and whole rows up, and takes the one nearest 62%:
+repair come later and are not counted. Of the outlines of whole rows (3.78 um)
+and sites (0.48 um) whose die is exactly twice as wide as it is tall, with
+margins of at least 10 um that are whole sites across and whole rows up, we
+took the one nearest 62%:
 
 =============================== ===========================================
 figure                          value
@@ -70,6 +70,37 @@ north band is set to 150 um and comes out 148.86 um deep once the north row
 is snapped to the row grid. The synthesized logic is smaller than the plan's
 estimate (1.51 mm2 of cells against 2.0), so the die is 4.39 mm2 against the
 plan's 4.7.
+
+Since RTL freeze the outline is a fixed setting in the floorplan section of
+the layout settings, and the floorplan stage lays it as given:
+
+============= ============================
+setting       value (um)
+============= ============================
+``DIE_AREA``  0 0 2963.52 1481.76
+``CORE_AREA`` 13.44 15.12 2950.08 1466.64
+============= ============================
+
+The stage stops if the core is not whole rows and sites or a margin is off
+its pitch, and again if the laid die or core differs from the settings. It
+lays the same database as the search did for release 1.0, so the routed DEF of
+release 1.0 is rebuilt unchanged.
+
+``make floorplan_check`` keeps the fixed outline in step with the netlist. It
+sizes the netlist's own outline as above, from ``CORE_UTILIZATION``,
+``DIE_ASPECT_RATIO`` and ``CORE_MARGIN``, and fails when that outline's core
+differs from the fixed core by more than one row of area, 2936.64 x 3.78 =
+11,100 um2 (a column of about 7.6 um across). At 62% that is 6,882 um2 of
+cells and macros as placed, 0.26% of the netlist. It also checks that the laid
+die and core are the settings.
+
+The cores are compared by area because their edges are not stable. A 2:1 die
+grows in steps of four rows (15.12 um up and 30.24 um across), and the search
+meets 62% almost exactly in several dies by trading rows for sites and
+margins. A netlist only 454 um2 larger already comes out in the next die
+(2993.76 x 1496.88 um, with margins of six rows), with a core just one site
+wider than the fixed one. Edges held to one row would fail that netlist and
+pass one with twice the extra area.
 
 Pins
 ----
