@@ -84,3 +84,73 @@ O2 sign-off groups
 faults and record passed 28 of 28 on O2 in 18 minutes, with setup +0.867 ns
 (slow), hold +0.080 ns, power 114.05 mW, 7,249,400 um of wire and DRC and LVS
 clean on the kit's main rules.
+
+Fixed outline
+-------------
+
+After RTL freeze the floorplan stage no longer searches the outline on every
+build. It lays the die and core of release 1.0 from ``DIE_AREA`` and
+``CORE_AREA`` in the layout settings (flow of commit 483bdce), and the stage
+reruns when either changes. ``make floorplan_check`` now also sizes the
+netlist's own outline the way the search did and fails when its core is more
+than one row of area (11,100 um2) off the fixed core (check of commit
+286d9b4).
+
+On the real netlist the check passes::
+
+    $ make floorplan_check
+    PASS  netlist outline    2642919 um2 as placed; own core 2936.64 x 1451.52 um (384 rows, 6118 sites) in a 2963.52 x 1481.76 um die; fixed core 2936.64 x 1451.52 um; off by +0 um2 = +0.00 rows, at most 1
+    PASS  fixed outline      die 0.00 0.00 2963.52 1481.76, core 13.44 15.12 2950.08 1466.64 um (settings 0 0 2963.52 1481.76 and 13.44 15.12 2950.08 1466.64)
+    floorplan_check: PASS
+
+For a bad input we raised every ``sg13g2_inv_1`` of the netlist to
+``sg13g2_inv_2`` (7,848 cells, +14,240 um2), and the check fails::
+
+    $ mkdir -p build/outline_bad
+    $ sed -E 's/^(\s*)sg13g2_inv_1 /\1sg13g2_inv_2 /' build/synth/scaler.v > build/outline_bad/scaler.v
+    $ make floorplan_check SYNTH_NETLIST_FILES=build/outline_bad/scaler.v
+    FAIL  netlist outline    2657159 um2 as placed; own core 2952.48 x 1451.52 um (384 rows, 6151 sites) in a 2993.76 x 1496.88 um die; fixed core 2936.64 x 1451.52 um; off by +22992 um2 = +2.07 rows, at most 1
+    floorplan_check: FAIL, 1 of 18 items
+
+A changed setting fails it too::
+
+    $ make floorplan_check CORE_UTILIZATION=61
+    FAIL  netlist outline    2642919 um2 as placed; own core 2939.04 x 1474.20 um (390 rows, 6123 sites) in a 2993.76 x 1496.88 um die; fixed core 2936.64 x 1451.52 um; off by +70141 um2 = +6.32 rows, at most 1
+    FAIL  utilization        (1742305 cells + 900614 macros) / 4262592 core um2 = 62.00%, 0 flops without scan, setting 61%, plan 62% +-0.5
+    floorplan_check: FAIL, 2 of 18 items
+
+Holding the die and core edges to one row up and 7.56 um across was tried
+first. On netlists with the first 250, 500, 1,000 and 2,000 inverters raised
+it passed and failed out of order, because the search moved
+to the next die (15.12 um taller) at +454 um2 but not at +907 um2. Comparing
+core areas gave +0.06, +0.13, +0.25 and +0.56 rows, all passing, and 4,000
+inverters gave +1.07 rows and failed.
+
+``make gds`` in the working build folder reran the floorplan stage alone,
+since its database came out byte for byte as before and no later stage saw a
+change. A rebuild of every stage in a folder of its own then gave the
+release's DEF again, with every stage database equal to the working build's:
+
+=============================== ====================== ======================
+figure                          release 1.0 (R2, R3)   fixed outline
+=============================== ====================== ======================
+outline                         searched at each build ``DIE_AREA``,
+                                                       ``CORE_AREA``
+die (um)                        2963.52 x 1481.76      2963.52 x 1481.76
+core (um)                       2936.64 x 1451.52      2936.64 x 1451.52
+2_1_floorplan.odb (md5)         3a6e983f...            3a6e983f...
+6_final.def (md5)               450d6729c1b0b6d9       450d6729c1b0b6d9
+                                36852790e44858ec       36852790e44858ec
+=============================== ====================== ======================
+
+::
+
+    $ make gds
+    layout: 2_1_floorplan
+    $ make gds RESULTS_DIR=build/pnr_rebuild
+    (twelve stages and the GDS, 3 min 12 s)
+    $ md5sum build/pnr/6_final.def build/pnr_rebuild/6_final.def
+    450d6729c1b0b6d936852790e44858ec  build/pnr/6_final.def
+    450d6729c1b0b6d936852790e44858ec  build/pnr_rebuild/6_final.def
+
+Sign-off was not run again, because the layout is unchanged.
