@@ -132,7 +132,7 @@ change. A rebuild of every stage in a folder of its own then gave the
 release's DEF again, with every stage database equal to the working build's:
 
 =============================== ====================== ======================
-figure                          release 1.0 (R2, R3)   fixed outline
+figure                          searched outline       fixed outline
 =============================== ====================== ======================
 outline                         searched at each build ``DIE_AREA``,
                                                        ``CORE_AREA``
