@@ -32,8 +32,8 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbb
 
 # floorplan
 # The outline is fixed at RTL freeze (lower left and upper right corners in um). The floorplan check
-# sizes the netlist's own outline from the three settings after it and fails when that outline moves
-# more than a row from this one.
+# sizes the netlist's own outline from the three settings after it and fails when that core differs
+# from this one by more than one row of area.
 export DIE_AREA = 0 0 2963.52 1481.76
 export CORE_AREA = 13.44 15.12 2950.08 1466.64
 export CORE_UTILIZATION = 62
