@@ -104,3 +104,38 @@ $(ECO_SYNTH_DIR)/scaler.v: $(ECO_SYNTH_DIR)/scaler.inputs
 
 .PHONY: eco_synth
 eco_synth: $(ECO_SYNTH_DIR)/scaler.v
+
+# equivalence of the ECO
+# The patched RTL against its synthesized netlist, and the ECO's final netlist against that netlist, as
+# for the release. The final proof is what shows that the copied cones and the swept gates give exactly
+# the patched design.
+ECO_EQ_DIR := $(BUILD_DIR)/eco/eqcheck
+ECO_EQ_FINAL_DIR := $(BUILD_DIR)/eco/eqfinal
+
+.PHONY: eco_equiv eco_equiv_final
+eco_equiv: $(ECO_EQ_DIR)/eqcheck.json
+
+$(ECO_EQ_DIR)/eqcheck.json: $(ECO_SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove_ports.py
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/golden $(ECO_EQ_DIR)/netlist
+	gatesyn ref --top scaler --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads 3 --all-boxes --remove-port scan_out \
+	    --findings $(ECO_EQ_DIR)/golden/findings.txt -o $(ECO_EQ_DIR)/golden/scaler.v $(ECO_RTL_FILES) \
+	    > $(ECO_EQ_DIR)/golden/ref.log 2>&1 || { tail -n 40 $(ECO_EQ_DIR)/golden/ref.log; exit 1; }
+	python3 tools/remove_ports.py --top scaler --port scan_out $(ECO_SYNTH_DIR)/scaler.v $(ECO_EQ_DIR)/netlist/scaler.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/stages
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(ECO_EQ_DIR)/eqcheck.yaml
+	cd "$$(realpath $(ECO_EQ_DIR))" && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
+	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
+	grep -E 'Verdict' $(ECO_EQ_DIR)/eqcheck.out
+
+eco_equiv_final: $(ECO_EQ_DIR)/eqcheck.json tools/eqcheck_final.yaml tools/remove_ports.py
+	rm -rf $(ECO_EQ_FINAL_DIR)
+	mkdir -p $(ECO_EQ_FINAL_DIR)/golden $(ECO_EQ_FINAL_DIR)/netlist
+	cp $(ECO_EQ_DIR)/netlist/scaler.v $(ECO_EQ_FINAL_DIR)/golden/scaler.v
+	python3 tools/remove_ports.py --top scaler --port scan_out $(BUILD_DIR)/eco/pnr/6_final.v \
+	    $(ECO_EQ_FINAL_DIR)/netlist/scaler.v
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck_final.yaml \
+	    > $(ECO_EQ_FINAL_DIR)/eqcheck.yaml
+	cd "$$(realpath $(ECO_EQ_FINAL_DIR))" && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
+	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
+	grep -E 'Verdict' $(ECO_EQ_FINAL_DIR)/eqcheck.out
