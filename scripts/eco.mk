@@ -95,3 +95,27 @@ $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.gds.inputs
 eco_patch: $(ECO_PNR_DIR)/7_1_patch.odb
 eco_route: $(ECO_PNR_DIR)/7_2_route.odb
 eco_layout: $(ECO_PNR_DIR)/6_final.gds
+
+# own checks on the ECO's layout
+# The release's checks run again with the ECO's netlist, layout, patched sources and folders of its own.
+ECO_CHECK_SETTINGS = SIM_NETLIST=$(ECO_PNR_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/simchk \
+    RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(ECO_SDC) LAYCHK_DIR=$(ECO_DIR)/laychk \
+    PLACED_DESIGN=$(ECO_PNR_DIR)/6_final.odb ROUTED_DESIGN=$(ECO_PNR_DIR)/6_final.odb \
+    ROUTED_SPEF=$(ECO_PNR_DIR)/6_final.spef FINAL_GDS=$(ECO_PNR_DIR)/6_final.gds \
+    HANDOFF_LAYOUT=$(ECO_PNR_DIR)/6_final HANDOFF_DIR=$(ECO_DIR)/handoff
+
+.PHONY: eco_own_checks eco_handoff eco_signoff
+eco_own_checks: $(ECO_PNR_DIR)/6_final.gds
+	$(MAKE) -k scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff $(ECO_CHECK_SETTINGS)
+
+eco_handoff: $(ECO_PNR_DIR)/6_final.gds
+	$(MAKE) handoff $(ECO_CHECK_SETTINGS)
+
+# The committed [frozen] table lists the cells that the patch sweeps; it must match the ECO as built.
+.PHONY: eco_frozen_list
+eco_frozen_list: $(ECO_PNR_DIR)/7_1_patch.odb
+	python3 eco/frozen_list.py $(ECO_PNR_DIR)/7_1_patch.rpt $(ECO_DIR)/scaler_eco_frozen.toml
+	@cmp -s $(ECO_DIR)/scaler_eco_frozen.toml signoff/scaler_eco_frozen.toml \
+	    || { diff signoff/scaler_eco_frozen.toml $(ECO_DIR)/scaler_eco_frozen.toml | head -n 20; \
+	         echo "eco_frozen_list: FAIL, signoff/scaler_eco_frozen.toml is not the ECO's list"; exit 1; }
+	@echo "eco_frozen_list: PASS"

@@ -1,6 +1,7 @@
 # Views of the routed block for the chip
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_LAYOUT ?= $(PNR_DIR)/6_final
 HANDOFF_RUN_DIR := $(HANDOFF_DIR)/run
 HANDOFF_SDC := $(HANDOFF_RUN_DIR)/scaler_func_model.sdc
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -27,7 +28,7 @@ endef
 # every port budget resolved to its reference pin. It sources no helper.
 define mode_sdc
 	$(call handoff_session,sdc_$(1),PROJECT_SDC=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/scaler_$(1).sdc \
-	    SLACK_RECORD=$(HANDOFF_RUN_DIR)/scaler_$(1).slack ROUTED_DESIGN=$(PNR_DIR)/6_final.odb \
+	    SLACK_RECORD=$(HANDOFF_RUN_DIR)/scaler_$(1).slack ROUTED_DESIGN=$(HANDOFF_LAYOUT).odb \
 	    ROUTED_SPEF=$(HANDOFF_DIR)/scaler.spef,flow/handoff_sdc.tcl)
 	$(call handoff_written,scaler_$(1).sdc)
 endef
@@ -36,7 +37,7 @@ endef
 # than one, every view gets the slow corner's clock-to-output.
 define timing_view
 	$(call handoff_session,timing_$(1),CORNER=$(1) CORNER_LIB_FILES="$(2)" VIEW_SDC=$(HANDOFF_SDC) \
-	    ROUTED_DESIGN=$(PNR_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff_timing.tcl)
+	    ROUTED_DESIGN=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff_timing.tcl)
 	$(call handoff_written,scaler_$(1).lib)
 endef
 
@@ -52,10 +53,10 @@ handoff:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_RUN_DIR)
 
-	@cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/scaler.gds
+	@cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/scaler.gds
 	$(call handoff_written,scaler.gds)
 
-	$(call handoff_session,views,ROUTED_DESIGN=$(PNR_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR), \
+	$(call handoff_session,views,ROUTED_DESIGN=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR), \
 	    flow/handoff_views.tcl)
 	$(call handoff_written,scaler.lef scaler.v scaler.spef)
 

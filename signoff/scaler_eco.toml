@@ -1,12 +1,12 @@
 # Scaler block, release 1.1: the BLANK ECO on the routed database of release 1.0
-include = "signoff/scaler.limits.toml"
+include = ["signoff/scaler.limits.toml", "signoff/scaler_eco_frozen.toml"]
 design = "build/eco/src/design.json"
 patience = 4
 
 [files]
 synth = "build/eco/synth/scaler.v"
-def = "build/eco/pnr/7_final.def"
-gds = "build/eco/pnr/7_final.gds"
+def = "build/eco/pnr/6_final.def"
+gds = "build/eco/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -62,3 +62,17 @@ reason = "bits 63 to 60 of each GRAM half-word are spare and ignored on read"
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides whether a transfer is taken"
+
+# ECO bounds, from the size of the patch: 975 cells in the copied cones and added flops, and 1,760 nets
+# touched by the patch and its early repair. Every cell of the release is locked.
+[[goal]]
+figure = "cells_added"
+max = 1250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3500
