@@ -217,19 +217,23 @@ Applied with patch -p1 by make eco_src, after the RTL patch.
    endtask
  
    // register file and bus
-@@ -1142,6 +1210,11 @@
+@@ -1142,6 +1210,15 @@
      for (int index = 0; index < REG_WORDS; index++)
        ahb_ops.push_back(ahb_op(0, 12'(4 * index), 0));
      ahb_run();
++
++    // CTRL bits, read right behind the write and again from the flops
 +    for (int value = 0; value < 8; value++) begin
 +      ahb_ops.push_back(ahb_op(1, 12'(4 * CTRL), {value[2] ? 29'h1fff_ffff : 29'd0, value[2:0]}));
 +      ahb_ops.push_back(ahb_op(0, 12'(4 * CTRL), 0));
++      ahb_ops.push_back(ahb_op(0, 12'(4 * CTRL), 0));
 +    end
 +    ahb_run();
++
      for (int index = 0; index < REG_WORDS; index++)
        if (is_staged(index)) begin
          ahb_op_t op = ahb_op(1, 12'(4 * index), random32());
-@@ -1205,6 +1278,20 @@
+@@ -1205,6 +1282,20 @@
      ahb_read(4 * EDGE);
      run_lines(2, 300);
  
@@ -250,7 +254,7 @@ Applied with patch -p1 by make eco_src, after the RTL patch.
      // a working set committed after all that
      image_base(16, 4);
      write_image(build);
-@@ -1278,7 +1365,7 @@
+@@ -1278,7 +1369,7 @@
  
    // random frames
    task automatic test_random();
@@ -259,7 +263,7 @@ Applied with patch -p1 by make eco_src, after the RTL patch.
        int width = 8 * random_range(1, 40);
        int height = 2 * random_range(1, 8);
        int period;
-@@ -1286,6 +1373,8 @@
+@@ -1286,6 +1377,8 @@
        build[LOWRES_BASE] = random_range(0, GRAM_WORDS - 1);
        image_random_coefs(f == 2 ? 0 : 30);
        build[EDGE] = random_range(0, 15);
@@ -268,7 +272,7 @@ Applied with patch -p1 by make eco_src, after the RTL patch.
        for (int n = 0; n < 16; n++)
          if (random_range(0, 99) < 60) begin
            int x_start = random_range(0, width);
-@@ -1340,6 +1429,26 @@
+@@ -1340,6 +1433,26 @@
      join
      check_no_underrun();
  
@@ -295,7 +299,7 @@ Applied with patch -p1 by make eco_src, after the RTL patch.
      // early and surplus line starts, a frame restarted, SCANNING
      image_base(64, 4);
      configure(build);
-@@ -1373,6 +1482,15 @@
+@@ -1373,6 +1486,15 @@
      read_status();
      if (status_read[2])
        fail("STATUS.SCANNING high with ENABLE 0");
