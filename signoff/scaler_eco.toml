@@ -62,3 +62,44 @@ reason = "bits 63 to 60 of each GRAM half-word are spare and ignored on read"
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides whether a transfer is taken"
+
+# BLANK faults, each a bug in a line that the RTL patch adds
+[[fault]]
+patch = "eco/faults/blank_gate_removed.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_gate_inverted.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_staged_stuck.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_hresetn_kept.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_read_lost.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_forward_mask.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_copied_early.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_not_copied.patch"
+build = "make eco_src"
+fails = "bench"
