@@ -75,6 +75,7 @@ PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 3 --build-threads 3 --seed 1
 SCAN_SHIFT_SIM = $(CHECK_SIM) --top scan_shift_tb
 XCHECK_SIM = $(CHECK_SIM) --top xcheck_tb
+BENCH_SIM = $(CHECK_SIM) --timescale 1ns/1ps --top scaler_tb
 
 # hand-off read-back
 # The timer's warnings that the read-back lets pass. STA-9716 is scan_out without arcs in the functional
