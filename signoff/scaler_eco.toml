@@ -76,3 +76,44 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 3500
+
+# BLANK faults, each a bug in a line that the RTL patch adds
+[[fault]]
+patch = "eco/faults/blank_gate_removed.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_gate_inverted.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_staged_stuck.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_hresetn_kept.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_read_lost.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_forward_mask.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_copied_early.patch"
+build = "make eco_src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/blank_not_copied.patch"
+build = "make eco_src"
+fails = "bench"
