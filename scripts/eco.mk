@@ -51,7 +51,7 @@ define eco_stage
 	@cat $(ECO_PNR_DIR)/$(1).time
 endef
 
-$(ECO_PNR_DIR)/cones.inputs: eco/cones.py eco/blank_registers.txt $(ECO_SYNTH_DIR)/scaler.v $(PNR_DIR)/6_final.v FORCE
+$(ECO_PNR_DIR)/cones.inputs: eco/cones.py eco/blank_registers.txt $(ECO_SYNTH_DIR)/scaler.v $(PNR_DIR)/6_final.odb FORCE
 	$(call eco_inputs,ECO_TWINS)
 $(ECO_PNR_DIR)/cones.tcl: $(ECO_PNR_DIR)/cones.inputs
 	python3 eco/cones.py --new $(ECO_SYNTH_DIR)/scaler.v --routed $(PNR_DIR)/6_final.v \
