@@ -29,12 +29,12 @@ own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_che
 
 # Every level from a clean checkout to GDS, release 1.0 and its ECO, then each configuration's whole
 # sign-off run with the release bars and the own checks on each layout. The two runs go one after the
-# other: the rtl check alone takes about 30 GB, and two side by side ran out of memory. make -k lets
+# other, the ECO's first: the rtl check alone takes about 30 GB, and two side by side ran out of memory. make -k lets
 # every check report before the run fails.
 signoff:
 	status=0; \
-	$(MAKE) signoff_release || status=1; \
 	$(MAKE) signoff_eco || status=1; \
+	$(MAKE) signoff_release || status=1; \
 	exit $$status
 
 signoff_release: $(PNR_DIR)/6_final.gds equiv equiv_final
