@@ -98,8 +98,10 @@ eco_layout: $(ECO_PNR_DIR)/6_final.gds
 
 # own checks on the ECO's layout
 # The release's checks run again with the ECO's netlist, layout, patched sources and folders of its own.
+# Only the checks' own variables are set: RTL_FILES and SDC_FILE would make the release's synthesis and
+# layout look out of date.
 ECO_CHECK_SETTINGS = SIM_NETLIST=$(ECO_PNR_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/simchk \
-    RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(ECO_SDC) LAYCHK_DIR=$(ECO_DIR)/laychk \
+    XCHECK_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_SDC_FILE=$(ECO_SDC) LAYCHK_DIR=$(ECO_DIR)/laychk \
     PLACED_DESIGN=$(ECO_PNR_DIR)/6_final.odb ROUTED_DESIGN=$(ECO_PNR_DIR)/6_final.odb \
     ROUTED_SPEF=$(ECO_PNR_DIR)/6_final.spef FINAL_GDS=$(ECO_PNR_DIR)/6_final.gds \
     HANDOFF_LAYOUT=$(ECO_PNR_DIR)/6_final HANDOFF_DIR=$(ECO_DIR)/handoff

@@ -2,6 +2,7 @@
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_LAYOUT ?= $(PNR_DIR)/6_final
+HANDOFF_SDC_FILE ?= $(SDC_FILE)
 HANDOFF_RUN_DIR := $(HANDOFF_DIR)/run
 HANDOFF_SDC := $(HANDOFF_RUN_DIR)/scaler_func_model.sdc
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -60,7 +61,7 @@ handoff:
 	    flow/handoff_views.tcl)
 	$(call handoff_written,scaler.lef scaler.v scaler.spef)
 
-	$(call mode_sdc,func,$(SDC_FILE))
+	$(call mode_sdc,func,$(HANDOFF_SDC_FILE))
 	$(call mode_sdc,shift,$(SHIFT_SDC_FILE))
 
 # The timing views read the functional SDC without its driving cells, which the model would otherwise

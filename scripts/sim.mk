@@ -9,13 +9,14 @@ SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(SIM_KIT)/sg13g2_sram/verilog/$(LINE_BUFFER_MACRO).v
 
 # The final netlist is written with the final database, so both checks follow that stage.
+XCHECK_RTL_FILES ?= $(RTL_FILES)
 .PHONY: scan_shift xcheck
 scan_shift: $(PNR_DIR)/6_final.odb
 	SIMULATE="$(SCAN_SHIFT_SIM)" MODELS="$(SIM_MODELS)" \
 	    scripts/scan_shift/run.sh $(SIM_NETLIST) $(SIM_DIR)/scan_shift
 
 xcheck: $(PNR_DIR)/6_final.odb
-	SIMULATE="$(XCHECK_SIM)" MODELS="$(SIM_MODELS)" RTL_FILES="$(RTL_FILES)" \
+	SIMULATE="$(XCHECK_SIM)" MODELS="$(SIM_MODELS)" RTL_FILES="$(XCHECK_RTL_FILES)" \
 	    scripts/xcheck/run.sh $(SIM_NETLIST) $(SIM_DIR)/xcheck
 
 # The ECO's testbench, each run of its design file, in the simulator beside the sign-off command's Verilator
