@@ -464,7 +464,7 @@ foreach clock [all_clocks] {
 }
 
 proc is_buffer {inst} {
-    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+    regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName]
 }
 
 proc scan_loads {net end_inst} {
