@@ -112,6 +112,7 @@ eco_synth: $(ECO_SYNTH_DIR)/scaler.v
 # the patched design.
 ECO_EQ_DIR := $(BUILD_DIR)/eco/eqcheck
 ECO_EQ_FINAL_DIR := $(BUILD_DIR)/eco/eqfinal
+ECO_FINAL_NETLIST := $(BUILD_DIR)/eco/pnr/6_final.v
 
 .PHONY: eco_equiv eco_equiv_final
 eco_equiv: $(ECO_EQ_DIR)/eqcheck.json
@@ -133,7 +134,7 @@ eco_equiv_final: $(ECO_EQ_DIR)/eqcheck.json tools/eqcheck_final.yaml tools/remov
 	rm -rf $(ECO_EQ_FINAL_DIR)
 	mkdir -p $(ECO_EQ_FINAL_DIR)/golden $(ECO_EQ_FINAL_DIR)/netlist
 	cp $(ECO_EQ_DIR)/netlist/scaler.v $(ECO_EQ_FINAL_DIR)/golden/scaler.v
-	python3 tools/remove_ports.py --top scaler --port scan_out $(BUILD_DIR)/eco/pnr/6_final.v \
+	python3 tools/remove_ports.py --top scaler --port scan_out $(ECO_FINAL_NETLIST) \
 	    $(ECO_EQ_FINAL_DIR)/netlist/scaler.v
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck_final.yaml \
 	    > $(ECO_EQ_FINAL_DIR)/eqcheck.yaml
