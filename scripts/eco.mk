@@ -33,6 +33,7 @@ ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_START := $(PNR_DIR)/5_3_eco.odb
 ECO_SDC := $(ECO_SRC)/constraints/scaler_func.sdc
 ECO_LIBS := $(STDCELL_LIB) $(SRAM_LIB)
+ECO_REGISTERS := eco/blank_registers.txt
 ECO_TWINS := sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
 export ECO_SETUP_MARGIN = 0.4
 
@@ -51,11 +52,11 @@ define eco_stage
 	@cat $(ECO_PNR_DIR)/$(1).time
 endef
 
-$(ECO_PNR_DIR)/cones.inputs: eco/cones.py eco/blank_registers.txt $(ECO_SYNTH_DIR)/scaler.v $(PNR_DIR)/6_final.odb FORCE
+$(ECO_PNR_DIR)/cones.inputs: eco/cones.py $(ECO_REGISTERS) $(ECO_SYNTH_DIR)/scaler.v $(PNR_DIR)/6_final.odb FORCE
 	$(call eco_inputs,ECO_TWINS)
 $(ECO_PNR_DIR)/cones.tcl: $(ECO_PNR_DIR)/cones.inputs
 	python3 eco/cones.py --new $(ECO_SYNTH_DIR)/scaler.v --routed $(PNR_DIR)/6_final.v \
-	    --registers eco/blank_registers.txt $(foreach lib,$(ECO_LIBS),--lib $(lib)) --scan-twins "$(ECO_TWINS)" \
+	    --registers $(ECO_REGISTERS) $(foreach lib,$(ECO_LIBS),--lib $(lib)) --scan-twins "$(ECO_TWINS)" \
 	    --tcl $@ --report $(ECO_PNR_DIR)/cones.rpt
 
 $(ECO_PNR_DIR)/7_1_patch.inputs: eco/patch.tcl flow/load.tcl $(ECO_PNR_DIR)/cones.tcl $(ECO_START) eco_src FORCE
