@@ -8,8 +8,12 @@ set block [ord::get_db_block]
 set reports $::env(ECO_RESULTS)/reports
 file mkdir $reports
 
+# Worst slack in ns of each scene on wires extracted anew, which timing reads only through a SPEF
 proc worst_slacks {} {
+    set spef $::env(ECO_RESULTS)/7_3_repair.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
     set slacks {}
     foreach scene {slow fast shift_slow shift_fast} {
         foreach delay {max min} {
