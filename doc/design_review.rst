@@ -64,7 +64,7 @@ covers it. Testbench runs are named by their ``+test=`` argument.
      - The staged set changes only while the request and the synchronized
        acknowledge are both low, and is held for four ``hclk`` edges of a
        reset (S2).
-     - ``+test=hreset_commit``: ``hresetn`` in each phase of a commit.
+     - ``+test=commit_reset``: ``hresetn`` in each phase of a commit.
    * - R7
      - Ports could take transfers at the reset edges, and a synchronizer on
        ``hresetn`` would lose a first-cycle write.
@@ -104,7 +104,7 @@ covers it. Testbench runs are named by their ``+test=`` argument.
      - The staged set is held for four ``hclk`` edges of the reset with the
        acknowledge synchronizer running, then waits for the acknowledge to be
        low. The minimum ``hresetn`` length is 8 ``hclk`` cycles.
-     - ``+test=hreset_commit``.
+     - ``+test=commit_reset``.
    * - S3
      - The rule for choosing ``LANES`` could pick two lanes and miss 500
        Mpixel/s.
@@ -125,3 +125,45 @@ covers it. Testbench runs are named by their ``+test=`` argument.
      - Beats run on across rows, and pixels past the window's last wrap to its
        first.
      - ``+test=host``: widths 1, 2, 3, 5 and 6 at every column alignment.
+
+Release 1.0 review
+------------------
+
+Release 1.0 was reviewed after hand-off, and release 1.1 closes its four
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The floorplan searched the outline from the netlist on every build,
+       although the chip team places a fixed outline.
+     - medium
+     - The die and core of release 1.0 are settings of the floorplan stage
+       (``DIE_AREA``, ``CORE_AREA``). ``make floorplan_check`` sizes the
+       netlist's own 62% outline and fails when its core is more than one
+       row of area off.
+     - runs/outline.rst: the check passes on the frozen netlist, fails on one
+       with raised inverters (+2.07 rows), and the rebuilt 1.0 DEF keeps md5
+       ``450d6729c1b0b6d936852790e44858ec``.
+   * - F2
+     - No sign-off run with the release bars was on record.
+     - medium
+     - ``make signoff`` runs both configurations with ``--release``.
+     - runs/release_1.1.rst.
+   * - F3
+     - The runs table did not parse as a table.
+     - low
+     - Line ends after its border lines.
+     - The table parses as 14 rows of 11 columns.
+   * - F4
+     - The kit's extra DRC rules had never finished on the layout.
+     - low
+     - A longer drc run with the extra rules on the 1.1 layout.
+     - runs/release_1.1.rst, section Extra DRC rules.

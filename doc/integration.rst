@@ -4,11 +4,26 @@ Integration notes
 These notes are for the chip team that places the scaler next to the GRAM
 array, the DSI receiver, the timing controller and the source drivers.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.BLANK``, which sends black beats with the line timing
+running (interface specification, Registers). It was made as an ECO on the
+routed database of release 1.0 (runs/eco_blank.rst). The outline, the pins
+and their order are those of release 1.0, and no cell of release 1.0 moved, so
+the block drops into the same place on the chip. The netlist, the SPEF, the
+timing views and the SDC change, and the chip team takes the views of release
+1.1 from ``make eco_handoff`` (``build/eco/handoff``), which writes and reads
+back the same files as below from the ECO's layout. Release 1.0 software,
+which writes 0 to bit 1 of ``CTRL``, sees no change.
+
 Views
 -----
 
-``make handoff`` builds the views of the routed block into ``build/handoff``
-and then reads them all back in a fresh session. It takes about a minute.
+``make handoff`` builds the views of the routed block of release 1.0 into
+``build/handoff`` and then reads them all back in a fresh session, and ``make
+eco_handoff`` does the same for release 1.1 in ``build/eco/handoff``. Each
+takes about a minute.
 
 ===================== ======================================= ================================================
 file                  content                                 how it is made
@@ -103,9 +118,9 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``hclk`` are asynchronous. The only paths between them are the
-commit request, the acknowledge, two status bits and the staged register set,
-which the ``clk`` domain copies only while the synchronized request holds it
-still. ``rst_n`` is synchronized inside the block and needs at least 4
+commit request, the acknowledge, two status bits and the staged register set
+(from release 1.1 with ``BLANK``), which the ``clk`` domain copies only while
+the synchronized request holds it still. ``rst_n`` is synchronized inside the block and needs at least 4
 ``clk`` cycles with ``clk`` running.
 
 Power
@@ -122,6 +137,8 @@ Test
 
 In ``test_mode`` the reset synchronizer is bypassed and ``rst_n`` drives the
 ``clk`` domain directly. There are 32 scan chains, each on one clock, stitched
-by location. ``scan_en`` also drives the test enable of every clock gate, and
+by location. In release 1.1 the two added flops sit in an ``hclk`` chain and a
+``clk`` chain, each ahead of a register of its own clock, so those two chains
+are one flop longer. ``scan_en`` also drives the test enable of every clock gate, and
 ``scan_out`` is 0 while ``scan_en`` is low. In shift mode both clocks run at
 40 ns and every port has 25% of the period.

@@ -297,8 +297,9 @@ RTL freeze
 
 The RTL is frozen as of commit 480bb41 (the files under rtl/ last changed in
 56b34e4). From there on, a change to the design is made as an ECO on the
-routed database, with any RTL change as a patch beside it. The outline is
-fixed with it, from the frozen netlist as it is placed (every flop at its
+routed database, with any RTL change as a patch beside it. Release 1.1
+(``CTRL.BLANK``) is the first such ECO, with its patches in ``eco/``. The
+outline is fixed with it, from the frozen netlist as it is placed (every flop at its
 scan twin's area) at 62% utilization and an exactly 2:1 die. The derivation
 is in the floorplan document, section Outline.
 
