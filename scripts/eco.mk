@@ -122,3 +122,11 @@ eco_frozen_list: $(ECO_PNR_DIR)/7_1_patch.odb
 	    || { diff signoff/scaler_eco_frozen.toml $(ECO_DIR)/scaler_eco_frozen.toml | head -n 20; \
 	         echo "eco_frozen_list: FAIL, signoff/scaler_eco_frozen.toml is not the ECO's list"; exit 1; }
 	@echo "eco_frozen_list: PASS"
+
+# The README's picture of release 1.1, from the ECO's final DEF
+.PHONY: eco_picture
+eco_picture: $(ECO_PNR_DIR)/6_final.odb flow/image.tcl
+	IMAGE_DEF=$(ECO_PNR_DIR)/6_final.def IMAGE_FILE=$(ECO_PNR_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(ECO_PNR_DIR)/final_image.log 2>&1 \
+	    || { tail -n 20 $(ECO_PNR_DIR)/final_image.log; exit 1; }
+	convert $(ECO_PNR_DIR)/final.png -resize 720x -colors 64 PNG8:runs/layout.png
