@@ -1,6 +1,6 @@
 Release 1.1: the reference model and testbench for CTRL.BLANK. The model reads bit 1 back and sends black beats
 while the active bit is set, and the testbench checks BLANK inside its twelve runs.
-Applied with patch -p1 by make eco_src, after the RTL patch.
+Applied with patch -p1 by make eco_src, in name order with the RTL patch; the two touch different files.
 
 --- a/model/scaler_model.sv
 +++ b/model/scaler_model.sv
