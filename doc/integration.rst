@@ -13,16 +13,16 @@ routed database of release 1.0 (runs/eco_blank.rst). The outline, the pins
 and their order are those of release 1.0, and no cell of release 1.0 moved, so
 the block drops into the same place on the chip. The netlist, the SPEF, the
 timing views and the SDC change, and the chip team takes the views of release
-1.1 from ``make eco_handoff`` (``build/eco/handoff``), which writes and reads
-back the same files as below from the ECO's layout. Release 1.0 software,
+1.1 from ``make handoff`` (``build/handoff``), which writes and reads back the
+files below from the ECO's layout. Release 1.0 software,
 which writes 0 to bit 1 of ``CTRL``, sees no change.
 
 Views
 -----
 
-``make handoff`` builds the views of the routed block of release 1.0 into
-``build/handoff`` and then reads them all back in a fresh session, and ``make
-eco_handoff`` does the same for release 1.1 in ``build/eco/handoff``. Each
+``make handoff`` builds the views of release 1.1, the ECO's routed layout,
+into ``build/handoff`` and then reads them all back in a fresh session. ``make
+handoff_release`` does the same for release 1.0 in ``build/handoff_1.0``. Each
 takes about a minute.
 
 ===================== ======================================= ================================================

@@ -105,14 +105,11 @@ ECO_CHECK_SETTINGS = SIM_NETLIST=$(ECO_PNR_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim
     XCHECK_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_SDC_FILE=$(ECO_SDC) LAYCHK_DIR=$(ECO_DIR)/laychk \
     PLACED_DESIGN=$(ECO_PNR_DIR)/6_final.odb ROUTED_DESIGN=$(ECO_PNR_DIR)/6_final.odb \
     ROUTED_SPEF=$(ECO_PNR_DIR)/6_final.spef FINAL_GDS=$(ECO_PNR_DIR)/6_final.gds \
-    HANDOFF_LAYOUT=$(ECO_PNR_DIR)/6_final HANDOFF_DIR=$(ECO_DIR)/handoff
+    HANDOFF_LAYOUT=$(ECO_PNR_DIR)/6_final
 
-.PHONY: eco_own_checks eco_handoff eco_signoff
+.PHONY: eco_own_checks
 eco_own_checks: $(ECO_PNR_DIR)/6_final.gds
 	$(MAKE) -k scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff $(ECO_CHECK_SETTINGS)
-
-eco_handoff: $(ECO_PNR_DIR)/6_final.gds
-	$(MAKE) handoff $(ECO_CHECK_SETTINGS)
 
 # The committed [frozen] table lists the cells that the patch sweeps; it must match the ECO as built.
 .PHONY: eco_frozen_list

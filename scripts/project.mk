@@ -25,7 +25,7 @@ ci_eco: eco_function eco_layout eco_equiv eco_equiv_final eco_frozen_list
 ci: ci_function equiv early_place floorplan_check ci_layout equiv_final ci_eco
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
-own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff
+own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff_release
 
 # Every level from a clean checkout to GDS, release 1.0 and its ECO, then each configuration's whole
 # sign-off run with the release bars and the own checks on each layout. The two runs go one after the
