@@ -21,7 +21,7 @@ ECO configuration
 -----------------
 
 ``signoff run signoff/scaler_eco.toml --release`` ran from 00:28 to 02:05,
-91 of its 97 minutes in the rtl check, and ended in SIGNOFF PASS::
+its rtl check alone taking 92 minutes, and ended in SIGNOFF PASS::
 
     PASS  rtl          7 of 7 items passed, 5510 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -91,17 +91,37 @@ Both stay inside their limits.
 Release 1.0 configuration
 -------------------------
 
-``signoff run signoff/scaler.toml --release`` started at 02:07 on the same
-build.
+``signoff run signoff/scaler.toml --release`` ran from 02:07 to 03:33 on the
+same build, its rtl check alone taking 85 minutes, and ended in SIGNOFF
+PASS with the release bars::
+
+    PASS  rtl          7 of 7 items passed, 5128 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS scaler: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check has the item count of run R3, and every figure of R3 came out
+again, from the setup slack of +0.867 ns to the power of 114.1 mW. The own
+checks passed on the 1.0 layout as in R3: scan shift (629 shift cycles),
+the four-state check, stage spread 0.682 ns, TopMetal2, the clock figures,
+the floorplan check and the hand-off views with their read-back. ``make
+signoff`` ended at 03:54 with exit 0, after 3 hours 33 minutes.
 
 Commits after bba82a2
 ---------------------
 
 Later commits change documents, the tools README, the ECO repair stage's
-report, the README picture and a drc configuration. The repair stage now
-reads the extracted wires through a SPEF. Its table had timed the routed ECO
-without wires, and its layout output is byte for byte the same (rebuilt in
-the main build: same ECO DEF checksum, and no later stage ran again).
+report, the README picture, the hand-off targets and a drc configuration.
+The repair stage now reads the extracted wires through a SPEF. Its table had
+timed the routed ECO without wires, and its layout output is byte for byte
+the same (rebuilt in the main build: same ECO DEF checksum, and no later
+stage ran again). ``make handoff`` now writes release 1.1's views into
+``build/handoff`` and ``make handoff_release`` release 1.0's into
+``build/handoff_1.0``. In R4 the same sessions wrote them into
+``build/eco/handoff`` and ``build/handoff``, and both read-backs pass in the
+new folders on the same layouts.
 
 Not run or not checked
 ----------------------

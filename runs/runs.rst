@@ -28,6 +28,8 @@ R3   18:40 commit f012ada, clean checkout GDS, sign-off +0.867   0      0.080  0
 E2   23:55 R3 build, ECO at 2130fe7       ECO GDS       +0.783   0      0.079  --       0   2.83        eco_blank
 S2   00:03 E2 layout                      ECO sign-off  +0.313   0      0.079  --       0   2.83        eco_blank
 X1   00:17 E2, ``hrdata[1]`` left out     ECO GDS       --       --     --     --       0   --          eco_blank
+R4   00:21 commit bba82a2, clean checkout ECO sign-off  +0.313   0      0.079  --       0   2.83        release_1.1
+R4   02:07 the same build, release 1.0    sign-off      +0.867   0      0.080  0 (*)    0   2.83        release_1.1
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -45,6 +47,9 @@ E2 is the BLANK ECO of release 1.1 on the routed release 1.0 (its figures are
 the ECO's repair stage on extracted wires), S2 the ``--record`` run of the
 ECO's sign-off configuration on it, and X1 the same ECO built with a register
 left out of its list, whose final equivalence proof failed as it should.
+R4 is the release run of 1.1: ``make signoff`` from a clean checkout, with
+the ECO's configuration and then the release's, each whole and with
+``--release``.
 
 (*) O1 and O2 left 320 and 201 such edges (579 and 449 tracks), all with
 free tracks of their own layer. O1 and O2 are on the 2:1 outline at 62% with
