@@ -112,11 +112,21 @@ wire             7.25 m           7.31 m
 cells            92,833 (synth)   92,789 (synth)
 ================ ================ ==============
 
-The ECO's worst setup path runs from lane 1's last stage through copied
-cells into ``sd_data[48]``. The copied cones are placed by their connections
-and not by timing, so they are slower than the release's own logic, which
-placement had optimized. Sign-off's extraction reads that path 0.47 ns worse
-than the repair stage's estimate.
+The ECO's worst setup path runs from lane 1's last stage through 21 copied
+cells into ``sd_data[48]``. Its last three cells, from the sign-off slack
+check of run R4 (slow corner; fanout, load in fF, slew, delay, time)::
+
+    1   90.1372    1.2403    1.4267    7.8399 ^ eco__087090_/X (sg13g2_xor2_1)
+    1   27.8484    0.5280    0.7470    8.5869 v eco__106138_/Y (sg13g2_a22oi_1)
+    1   67.2208    0.4868    0.6230    9.2099 ^ eco__106139_/Y (sg13g2_inv_1)
+                                        0.3133   slack (MET)
+
+The copied cones are placed by their connections and not by timing, so a
+small gate can end up driving the long wire down to the output flops at the
+south edge, as the ``xor2_1`` above does with 90 fF and a 1.24 ns slew. The
+repair stages did not see it as a miss, because their extraction reads this
+path 0.47 ns better than sign-off's. It meets timing, and a later ECO round
+could upsize those drivers if the margin is wanted back.
 
 Checks on the ECO
 -----------------
