@@ -123,12 +123,40 @@ stage ran again). ``make handoff`` now writes release 1.1's views into
 ``build/eco/handoff`` and ``build/handoff``, and both read-backs pass in the
 new folders on the same layouts.
 
+Extra DRC rules
+---------------
+
+After R4, ``signoff run signoff/scaler_eco_drc_extra.toml --only drc`` ran
+on release 1.1's layout (the same DEF and GDS as R4's) in the main build from
+03:58, with a patience of 16 and CI running beside it for its first 25
+minutes. It read the GDS with the main rules and the kit's six extra-rule
+parts and density:
+
+=================== ============ =========================
+part                markers      run time
+=================== ============ =========================
+front, back, wells  0            done by 04:45
+extra1              0            707 s
+extra2              0            1,127 s
+extra3              0            1,146 s
+extra5              0            639 s
+density             57           946 s
+extra0, extra4      --           not finished after 65 min
+=================== ============ =========================
+
+The run was stopped at 05:05, before the session's landing, with extra0 and
+extra4 still in their first step and no marker written. They are the same two
+parts that did not finish on release 1.0's layout. The density markers are
+the block-level misses known from release 1.0 (TopMetal2 left to the chip,
+and global metal density under 35%).
+
 Not run or not checked
 ----------------------
 
 - DRC ran the kit's main rules in both runs. The extra rules are left out,
   as the sign-off command does at a release above 10,000 cells, and density
-  is not checked (see runs/release.rst for the density trial).
+  is not checked there. The separate run above finished four of the six
+  extra-rule parts clean, and extra0 and extra4 are unchecked.
 - The SRAM macros are black boxes in DRC and LVS.
 - The rtl check compares 948 of its 51,557 points on 20,000 random cycles
   rather than by proof (``u_lane*.s6_*``). ``make eco_equiv`` and ``make

@@ -62,12 +62,12 @@ Release 1.0's figures are in [runs/release.rst](runs/release.rst).
 ## Open
 
 - DRC in the sign-off runs leaves out the kit's extra rules, as the command
-  does at a release above 10,000 cells. On release 1.0's layout, four of the
-  six extra-rule parts finished without a marker and two had not finished
-  after an hour. A longer run on release 1.1's layout
-  (`signoff run signoff/scaler_eco_drc_extra.toml --only drc`, patience 16)
-  was started after R4 ([runs/release_1.1.rst](runs/release_1.1.rst),
-  section Extra DRC rules).
+  does at a release above 10,000 cells. A separate drc run on release 1.1's
+  layout (`signoff run signoff/scaler_eco_drc_extra.toml --only drc`,
+  patience 16) found no marker in the main rules and in four of the six
+  extra-rule parts. extra0 and extra4 had not finished after 65 minutes when
+  the run was stopped, as on release 1.0's layout, so they are unchecked
+  ([runs/release_1.1.rst](runs/release_1.1.rst), section Extra DRC rules).
 - Density fails on the block alone, because TopMetal2 is left to the chip
   and the flow's metal fill does not reach the global 35% on Metal1 to
   Metal5 ([runs/release.rst](runs/release.rst)).
