@@ -31,8 +31,9 @@ with the repository's own scripts, on an exactly 2:1 die of 2963.52 x
   written and read back.
 
 Release 1.1 is therefore signed off at commit bba82a2. Later commits change
-documents, the README picture, a drc configuration and the ECO repair
-stage's report, and leave both layouts byte for byte as they were.
+documents, the README picture, a drc configuration, the ECO repair stage's
+report and the hand-off targets (`make handoff` now writes release 1.1's
+views), and leave both layouts byte for byte as they were.
 
 ## Targets and results
 
