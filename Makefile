@@ -164,5 +164,5 @@ early_place: $(PNR_DIR)/3_place.odb
 include scripts/sim.mk
 include scripts/layout.mk
 include scripts/handoff.mk
-include scripts/eco.mk
+include scripts/releases.mk
 include scripts/project.mk

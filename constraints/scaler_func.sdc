@@ -78,7 +78,7 @@ set_false_path -hold -from [get_clocks hclk] -to $request_sync
 # The staged set is a qualified crossing: it holds still from the request until the acknowledge is back,
 # and the clk domain copies it only inside that window. It gets the same one-period bound.
 set active_set [get_cells {
-    u_cfg_sync.enable* u_cfg_sync.width_eighths* u_cfg_sync.height_halves* u_cfg_sync.lowres_*
+    u_cfg_sync.enable* u_cfg_sync.blank* u_cfg_sync.width_eighths* u_cfg_sync.height_halves* u_cfg_sync.lowres_*
     u_cfg_sync.edge_shift* u_cfg_sync.g_coef*.value* u_cfg_sync.g_region*.value*
 }]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to $active_set

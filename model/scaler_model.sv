@@ -22,6 +22,7 @@ package scaler_model;
 
   // decoded register set
   bit enable;
+  bit blank;
   int width;
   int height;
   int lowres_base;
@@ -80,7 +81,7 @@ package scaler_model;
 
   function automatic bit [31:0] read_mask(int index);
     if (index == CTRL)
-      return 32'h1;
+      return 32'h3;
     if (index == STATUS)
       return 32'h7;
     if (index == GEOMETRY)
@@ -117,6 +118,7 @@ package scaler_model;
 
   function automatic void load_config(input reg_image_t image);
     enable = image[CTRL][0];
+    blank = image[CTRL][1];
     width = 8 * int'(image[GEOMETRY][10:3]);
     height = 2 * int'(image[GEOMETRY][27:17]);
     lowres_base = int'(image[LOWRES_BASE][17:0]);
@@ -274,8 +276,11 @@ package scaler_model;
     return scaled_pixel(x, y);
   endfunction
 
+  // The beat keeps its GRAM reads while BLANK is set, and only its pixels go to 0.
   function automatic bit [119:0] output_beat(int y, int k);
     bit [119:0] beat;
+    if (blank)
+      return '0;
     for (int p = 0; p < 4; p++)
       beat[30 * p +: 30] = output_pixel(4 * k + p, y);
     return beat;

@@ -60,7 +60,7 @@ module ahb_regs
       return 32'hFFFF_FFFF;
     end
     case (word[3:0])
-      4'd0: return 32'h0000_0001;
+      4'd0: return 32'h0000_0003;
       4'd3: return 32'h0FFE_07F8;
       4'd4: return 32'h0003_FFFF;
       4'd5: return 32'h0000_03FF;
@@ -166,6 +166,7 @@ module ahb_regs
 
   // staged registers
   logic ctrl_enable;
+  logic ctrl_blank;
   logic [7:0] width_eighths;
   logic [10:0] height_halves;
   logic [17:0] lowres_base;
@@ -188,6 +189,7 @@ module ahb_regs
 
   always_ff @(posedge ctrl_gclk) begin
     ctrl_enable <= reset_load ? 1'b0 : hwdata[0];
+    ctrl_blank <= reset_load ? 1'b0 : hwdata[1];
   end
 
   clock_gate u_geometry_gate (
@@ -329,6 +331,7 @@ module ahb_regs
   end
 
   assign staged_cfg.enable = ctrl_enable;
+  assign staged_cfg.blank = ctrl_blank;
   assign staged_cfg.width = {width_eighths, 3'd0};
   assign staged_cfg.height = {height_halves, 1'd0};
   assign staged_cfg.lowres_base = lowres_base;
@@ -362,7 +365,7 @@ module ahb_regs
         stored_value = coef[address_word[3:0]];
       end else if (address_word[6:4] == 3'd0) begin
         case (address_word[3:0])
-          4'(WORD_CTRL): stored_value = {31'd0, ctrl_enable};
+          4'(WORD_CTRL): stored_value = {30'd0, ctrl_blank, ctrl_enable};
           4'(WORD_STATUS): stored_value = {29'd0, scanning_sync, underrun_sync, commit_req | ack_sync | commit_set};
           4'(WORD_GEOMETRY): stored_value = {4'd0, height_halves, 6'd0, width_eighths, 3'd0};
           4'(WORD_LOWRES_BASE): stored_value = {14'd0, lowres_base};

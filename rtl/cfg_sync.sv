@@ -54,6 +54,7 @@ module cfg_sync
   // frame-level fields
   logic misc_gclk;
   logic enable;
+  logic blank;
   logic [7:0] width_eighths;
   logic [10:0] height_halves;
   logic [17:0] lowres_base;
@@ -70,6 +71,7 @@ module cfg_sync
   always_ff @(posedge misc_gclk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
+      blank <= 1'b0;
       width_eighths <= 8'd135;
       height_halves <= 11'd1200;
       lowres_base <= 18'd0;
@@ -77,6 +79,7 @@ module cfg_sync
       edge_shift <= 4'd4;
     end else begin
       enable <= staged_cfg.enable;
+      blank <= staged_cfg.blank;
       width_eighths <= staged_cfg.width[10:3];
       height_halves <= staged_cfg.height[11:1];
       lowres_base <= staged_cfg.lowres_base;
@@ -86,6 +89,7 @@ module cfg_sync
   end
 
   assign active_cfg.enable = enable;
+  assign active_cfg.blank = blank;
   assign active_cfg.width = {width_eighths, 3'd0};
   assign active_cfg.height = {height_halves, 1'd0};
   assign active_cfg.lowres_base = lowres_base;

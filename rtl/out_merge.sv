@@ -1,10 +1,16 @@
 // Source-driver output registers
+//
+// From release 1.1, the active BLANK bit sends black: every beat keeps its
+// valid and line flags and carries 0 in place of its pixels. A frame start
+// never falls within a line's beats, so the active set changes between beats
+// of different frames only.
 module out_merge (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic beat_valid,
   input  logic beat_last,
+  input  logic blank,
   input  logic [3:0][29:0] lane_pix,
   input  logic [3:0] nat_sel,
   input  logic [119:0] nat_pix,
@@ -18,7 +24,7 @@ module out_merge (
   // native or scaled pixel
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      if (!beat_valid) begin
+      if (!beat_valid | blank) begin
         merged[30 * p +: 30] = '0;
       end else if (nat_sel[p]) begin
         merged[30 * p +: 30] = nat_pix[30 * p +: 30];

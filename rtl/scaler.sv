@@ -336,6 +336,7 @@ module scaler
     .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
+    .blank(active_cfg.blank),
     .lane_pix(lane_pix),
     .nat_sel(nat_sel),
     .nat_pix(nat_pix),

@@ -25,6 +25,7 @@ package scaler_pkg;
 
   typedef struct packed {
     logic enable;
+    logic blank;
     logic [10:0] width;
     logic [11:0] height;
     logic [17:0] lowres_base;

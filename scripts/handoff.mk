@@ -1,10 +1,8 @@
 # Views of the routed block for the chip
 
-# The views are those of the current release, 1.1, from the ECO's layout. handoff_release writes
-# release 1.0's from its own layout into a folder of their own.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_LAYOUT ?= $(BUILD_DIR)/eco/pnr/6_final
-HANDOFF_SDC_FILE ?= $(BUILD_DIR)/eco/src/constraints/scaler_func.sdc
+HANDOFF_LAYOUT ?= $(PNR_DIR)/6_final
+HANDOFF_SDC_FILE ?= $(SDC_FILE)
 HANDOFF_RUN_DIR := $(HANDOFF_DIR)/run
 HANDOFF_SDC := $(HANDOFF_RUN_DIR)/scaler_func_model.sdc
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -12,7 +10,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # The views are made from the layout as it stands and never rebuild it, so the target names no layout
 # file as a prerequisite. A missing file stops it instead.
-.PHONY: handoff handoff_check handoff_release
+.PHONY: handoff handoff_check
 
 # Each file named must exist and hold something, or the target fails.
 define handoff_written
@@ -84,5 +82,3 @@ handoff:
 
 	$(call run_check,handoff_check,$(HANDOFF_CHECK))
 
-handoff_release:
-	$(MAKE) handoff HANDOFF_LAYOUT=$(PNR_DIR)/6_final HANDOFF_SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(BUILD_DIR)/handoff_1.0

@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/scaler.toml
 
-.PHONY: ci ci_function ci_layout ci_eco early_synth signoff signoff_release signoff_eco own_checks
+.PHONY: ci ci_function ci_layout early_synth signoff own_checks
 
 # Bench, coverage and mutants need only the sources.
 ci_function:
@@ -17,36 +17,17 @@ ci_layout: $(PNR_DIR)/6_final.gds
 early_synth: $(SYNTH_DIR)/scaler.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/scaler.v --out $(BUILD_DIR)/signoff_early_synth
 
-# The ECO's bench, coverage and mutants, its layout from the release's routed database, its proofs and
-# its frozen check.
-ci_eco: eco_function eco_layout eco_equiv eco_equiv_final eco_frozen_list
-	signoff run $(ECO_CONFIG) --only frozen --out $(BUILD_DIR)/signoff_ci_eco
-
-ci: ci_function equiv early_place floorplan_check ci_layout equiv_final ci_eco
+ci: ci_function equiv early_place floorplan_check ci_layout equiv_final
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
-own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff_release
+own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff
 
-# Every level from a clean checkout to GDS, release 1.0 and its ECO, then each configuration's whole
-# sign-off run with the release bars and the own checks on each layout. The two runs go one after the
-# other, the ECO's first: the rtl check alone takes about 30 GB, and two side by side ran out of memory. make -k lets
-# every check report before the run fails.
-signoff:
-	status=0; \
-	$(MAKE) signoff_eco || status=1; \
-	$(MAKE) signoff_release || status=1; \
-	exit $$status
-
-signoff_release: $(PNR_DIR)/6_final.gds equiv equiv_final
+# Every level from a clean checkout to GDS, the whole sign-off run with the release bars, and the own
+# checks on the layout. make -k lets every check report before the run fails.
+signoff: $(PNR_DIR)/6_final.gds equiv equiv_final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/scaler || status=1; \
 	$(MAKE) -k own_checks || status=1; \
-	exit $$status
-
-signoff_eco: $(ECO_PNR_DIR)/6_final.gds eco_equiv eco_equiv_final eco_frozen_list
-	status=0; \
-	signoff run $(ECO_CONFIG) --release --out $(BUILD_DIR)/signoff/scaler_eco || status=1; \
-	$(MAKE) -k eco_own_checks || status=1; \
 	exit $$status
 
 equiv_final: $(PNR_DIR)/6_final.odb

@@ -19,7 +19,7 @@ xcheck: $(PNR_DIR)/6_final.odb
 	SIMULATE="$(XCHECK_SIM)" MODELS="$(SIM_MODELS)" RTL_FILES="$(XCHECK_RTL_FILES)" \
 	    scripts/xcheck/run.sh $(SIM_NETLIST) $(SIM_DIR)/xcheck
 
-# The ECO's testbench, each run of its design file, in the simulator beside the sign-off command's Verilator
-.PHONY: eco_bench_sim
-eco_bench_sim: eco_src
-	SIMULATE="$(BENCH_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh $(ECO_SRC)/design.json $(SIM_DIR)/eco_bench
+# The testbench, each run of its design file, in the simulator beside the sign-off command's Verilator
+.PHONY: bench_sim
+bench_sim:
+	SIMULATE="$(BENCH_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh design.json $(SIM_DIR)/bench

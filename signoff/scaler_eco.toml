@@ -1,119 +1,0 @@
-# Scaler block, release 1.1: the BLANK ECO on the routed database of release 1.0
-include = ["signoff/scaler.limits.toml", "signoff/scaler_eco_frozen.toml"]
-design = "build/eco/src/design.json"
-patience = 4
-
-[files]
-synth = "build/eco/synth/scaler.v"
-def = "build/eco/pnr/6_final.def"
-gds = "build/eco/pnr/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["build/eco/src/constraints/scaler_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco/src/constraints/scaler_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[decks]
-extra_rules = false
-
-# scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
-
-# resets and crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "outside pin, taken through the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.commit_req"]
-reason = "commit request into the clk domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.commit_ack", "u_lbuf_ctrl.underrun", "u_lbuf_ctrl.scanning"]
-reason = "acknowledge and status back into the hclk domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.ctrl_enable", "u_ahb_regs.ctrl_blank", "u_ahb_regs.width_eighths", "u_ahb_regs.height_halves", "u_ahb_regs.lowres_base", "u_ahb_regs.lowres_stride", "u_ahb_regs.edge_shift", "u_ahb_regs.g_coef[*].value", "u_ahb_regs.g_region[*].base", "u_ahb_regs.g_region[*].enable", "u_ahb_regs.g_region[*].native", "u_ahb_regs.g_region[*].stride", "u_ahb_regs.g_region[*].x_end", "u_ahb_regs.g_region[*].x_start", "u_ahb_regs.g_region[*].y_end", "u_ahb_regs.g_region[*].y_start"]
-to = ["u_cfg_sync.enable", "u_cfg_sync.blank", "u_cfg_sync.width_eighths", "u_cfg_sync.height_halves", "u_cfg_sync.lowres_base", "u_cfg_sync.lowres_stride", "u_cfg_sync.edge_shift", "u_cfg_sync.g_coef[*].value", "u_cfg_sync.g_region[*].value"]
-reason = "the staged set is held while the request or the synchronized acknowledge is high, and the clk side copies it only in a cycle where the synchronized request is high"
-
-# spare pixel bits and the transfer kind's low bit
-[[allow]]
-what = "unread_input"
-names = ["gram_rd_data[60]", "gram_rd_data[61]", "gram_rd_data[62]", "gram_rd_data[63]", "gram_rd_data[124]", "gram_rd_data[125]", "gram_rd_data[126]", "gram_rd_data[127]"]
-reason = "bits 63 to 60 of each GRAM half-word are spare and ignored on read"
-
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides whether a transfer is taken"
-
-# ECO bounds, from the size of the patch: 975 cells in the copied cones and added flops, and 1,760 nets
-# touched by the patch and its early repair. Every cell of the release is locked.
-[[goal]]
-figure = "cells_added"
-max = 1250
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3500
-
-# BLANK faults, each a bug in a line that the RTL patch adds
-[[fault]]
-patch = "eco/faults/blank_gate_removed.patch"
-build = "make eco_src"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/blank_gate_inverted.patch"
-build = "make eco_src"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/blank_staged_stuck.patch"
-build = "make eco_src"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/blank_hresetn_kept.patch"
-build = "make eco_src"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/blank_read_lost.patch"
-build = "make eco_src"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/blank_forward_mask.patch"
-build = "make eco_src"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/blank_copied_early.patch"
-build = "make eco_src"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/blank_not_copied.patch"
-build = "make eco_src"
-fails = "bench"
