@@ -35,7 +35,11 @@ module fetch_sched
   output logic beat_valid,
   output logic beat_last,
   output logic [3:0] nat_sel,
-  output logic [119:0] nat_pix
+  output logic [119:0] nat_pix,
+
+  // window and lane enables, from release 2.0
+  output logic win_scaled,
+  output logic [3:0] lane_scaled
 );
 
   // geometry
@@ -250,6 +254,14 @@ module fetch_sched
     end
   end
 
+  // window and lane enables
+  // Stage B holds beat k from edge 2 + k, as the window's beat strobe does, and
+  // stage C from edge 3 + k, as the window register does. A beat loads the
+  // window only if one of its pixels is scaled, and a lane takes the window
+  // only if its own pixel is; the output merge takes native pixels from the
+  // GRAM path and never looks at a lane that did not run.
+  assign win_scaled = b_valid & ~(&b_sel);
+
   // stage C: native row and column
   logic c_valid;
   logic c_last;
@@ -285,11 +297,13 @@ module fetch_sched
       c_last <= 1'b0;
       c_native <= 1'b0;
       c_sel <= '0;
+      lane_scaled <= '0;
     end else begin
       c_valid <= b_valid;
       c_last <= b_last;
       c_native <= |b_sel;
       c_sel <= b_sel;
+      lane_scaled <= ~b_sel & {4{b_valid}};
     end
   end
 

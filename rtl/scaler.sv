@@ -177,6 +177,8 @@ module scaler
   logic beat_last;
   logic [3:0] nat_sel;
   logic [119:0] nat_pix;
+  logic win_scaled;
+  logic [3:0] lane_scaled;
 
   lbuf_ctrl u_lbuf_ctrl (
     .clk(clk),
@@ -229,7 +231,9 @@ module scaler
     .beat_valid(beat_valid),
     .beat_last(beat_last),
     .nat_sel(nat_sel),
-    .nat_pix(nat_pix)
+    .nat_pix(nat_pix),
+    .win_scaled(win_scaled),
+    .lane_scaled(lane_scaled)
   );
 
   lbuf u_lb0 (.clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en), .men(lb_men[0]), .wen(lb_wen[0]), .ren(lb_ren[0]), .addr(lb_addr[0]), .wdata(lb_wdata[0]), .rdata(lb_rdata[0]));
@@ -252,6 +256,7 @@ module scaler
     .lb_rdata(lb_rdata),
     .preload(win_preload),
     .beat(win_beat),
+    .scaled(win_scaled),
     .first(win_first),
     .last(win_last),
     .b(win_b),
@@ -262,6 +267,7 @@ module scaler
     .win_luma(win_luma)
   );
 
+  // From release 2.0 a lane runs only on beats where its pixel is scaled.
   logic [3:0][29:0] lane_pix;
 
   for (genvar lane_index = 0; lane_index < 4; lane_index++) begin : g_lane
@@ -281,7 +287,7 @@ module scaler
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .in_valid(win_valid),
+    .in_valid(win_valid & lane_scaled[0]),
     .in_b(win_b_q),
     .in_pix(g_lane[0].lane_window),
     .in_luma(g_lane[0].lane_luma),
@@ -294,7 +300,7 @@ module scaler
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .in_valid(win_valid),
+    .in_valid(win_valid & lane_scaled[1]),
     .in_b(win_b_q),
     .in_pix(g_lane[1].lane_window),
     .in_luma(g_lane[1].lane_luma),
@@ -307,7 +313,7 @@ module scaler
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .in_valid(win_valid),
+    .in_valid(win_valid & lane_scaled[2]),
     .in_b(win_b_q),
     .in_pix(g_lane[2].lane_window),
     .in_luma(g_lane[2].lane_luma),
@@ -320,7 +326,7 @@ module scaler
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .in_valid(win_valid),
+    .in_valid(win_valid & lane_scaled[3]),
     .in_b(win_b_q),
     .in_pix(g_lane[3].lane_window),
     .in_luma(g_lane[3].lane_luma),
@@ -344,5 +350,19 @@ module scaler
     .sd_line(sd_line),
     .sd_data(sd_data)
   );
+
+`ifndef SYNTHESIS
+  // The scheduler's stages B and C and the window's beat strobe and register
+  // start from the same line start, so the enables must step with the beats:
+  // stage B with the strobe, stage C with the window register.
+  always @(posedge clk) begin
+    if (rst_sync_n && scan_en == 1'b0) begin
+      assert (u_fetch_sched.b_valid == win_beat)
+        else $error("scheduler stage B and the window's beat strobe are out of step");
+      assert (u_fetch_sched.c_valid == win_valid)
+        else $error("scheduler stage C and the window register are out of step");
+    end
+  end
+`endif
 
 endmodule

@@ -12,6 +12,7 @@ module window (
   input  logic [5:0][63:0] lb_rdata,
   input  logic preload,
   input  logic beat,
+  input  logic scaled,
   input  logic first,
   input  logic last,
   input  logic b,
@@ -90,9 +91,13 @@ module window (
   end
 
   // window register
+  // From release 2.0 a beat whose four pixels are all native leaves the window
+  // register as it is, since no lane runs on it. The word history above still
+  // takes every beat: a scaled beat after native ones reads the columns that
+  // were loaded during them.
   clock_gate u_beat_gate (
     .clk(clk),
-    .enable(beat),
+    .enable(beat & scaled),
     .scan_en(scan_en),
     .gclk(beat_clk)
   );
