@@ -354,9 +354,16 @@ module scaler
 `ifndef SYNTHESIS
   // The scheduler's stages B and C and the window's beat strobe and register
   // start from the same line start, so the enables must step with the beats:
-  // stage B with the strobe, stage C with the window register.
+  // stage B with the strobe, stage C with the window register. The checks wait
+  // until the synchronized reset has been low once, since it comes from flops
+  // without a reset of their own.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_sync_n && scan_en == 1'b0) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_sync_n && scan_en == 1'b0) begin
       assert (u_fetch_sched.b_valid == win_beat)
         else $error("scheduler stage B and the window's beat strobe are out of step");
       assert (u_fetch_sched.c_valid == win_valid)
