@@ -39,3 +39,14 @@ picture: $(PNR_DIR)/6_final.odb flow/image.tcl
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(PNR_DIR)/final_image.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/final_image.log; exit 1; }
 	convert $(PNR_DIR)/final.png -resize 720x -colors 64 PNG8:runs/layout.png
+
+# Power by cell kind and unit, from the instance table of a sign-off power check
+.PHONY: power_groups power_baseline
+POWER_TABLE ?= $(BUILD_DIR)/signoff/scaler/power/instances.tsv
+power_groups:
+	python3 scripts/power/power_groups.py 2.0=$(POWER_TABLE)
+
+# Release 1.1's power check, rebuilt from its commit, for the before column
+power_baseline: release_1.1
+	cd $(RELEASES_DIR)/1.1 && $(RELEASE_ENV) signoff run signoff/scaler_eco.toml --only power --out build/signoff_power
+	python3 scripts/power/power_groups.py 1.1=$(RELEASES_DIR)/1.1/build/signoff_power/power/instances.tsv
