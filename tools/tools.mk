@@ -76,6 +76,8 @@ CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 3 --build-threads 
 SCAN_SHIFT_SIM = $(CHECK_SIM) --top scan_shift_tb
 XCHECK_SIM = $(CHECK_SIM) --top xcheck_tb
 BENCH_SIM = $(CHECK_SIM) --timescale 1ns/1ps --top scaler_tb
+# The same runs with the block's flops drawn at random, two-state, before the first reset
+BENCH_RANDOM_START_SIM = $(BENCH_SIM) --two-state=random:5 --two-state-module scaler
 
 # hand-off read-back
 # The timer's warnings that the read-back lets pass. STA-9716 is scan_out without arcs in the functional
