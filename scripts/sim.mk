@@ -23,3 +23,10 @@ xcheck: $(PNR_DIR)/6_final.odb
 .PHONY: bench_sim
 bench_sim:
 	SIMULATE="$(BENCH_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh design.json $(SIM_DIR)/bench
+
+# The testbench again from a random start state of the block, which reaches the simulation-only step
+# checks before the first reset
+.PHONY: bench_random_start
+bench_random_start:
+	SIMULATE="$(BENCH_RANDOM_START_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh design.json $(SIM_DIR)/bench_random_start
+
