@@ -52,6 +52,16 @@ set_input_delay {*}$fabric -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
+# functional data inputs
+# Every scan flop takes SCD while SCE is 1, so nothing is captured from its D pin in shift. The cell's
+# checks on D carry no condition on SCE and would otherwise be timed here, hclk to clk among them, at a
+# cost of about 1,750 hold cells in release 1.1. Capture runs in the functional mode's timing and pulses
+# one clock at a time, as the integration notes ask of the test program.
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
+if {[llength $scan_flops] > 0} {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+}
+
 # scan chains
 # A chain is stitched on either clock, so each scan port is timed against both.
 set_input_delay {*}$core -max 10.0 [get_ports scan_in*]

@@ -44,6 +44,7 @@ export NORTH_BAND = 150
 export MACRO_PLACE_HALO = 8 8
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
+export PIN_TABLE = flow/pins.tcl
 
 # scan
 export SCAN_CHAINS = 32
@@ -57,7 +58,7 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export SRAM_CLOCK_ADVANCE = 1.2
-export SETUP_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.35
 export TNS_END_PERCENT = 100
 
 # clock tree
@@ -65,20 +66,22 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_MAX_SLEW = 0.12
 export CTS_CAP_DERATE = 0.7
+export CTS_WIRE_RC = 0.00066 0.000126
 export CTS_ROOT_CELL = sg13g2_buf_16
 export CTS_HCLK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_HCLK_LAG = 0.3
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export MIN_CLOCK_ROUTING_LAYER = Metal3
+export MIN_CLOCK_ROUTING_LAYER = Metal4
+export CLOCK_DRIVER_SLEW = 0.15
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # repair on the routed design
-export ROUTED_SETUP_MARGIN = 0.2
+export ROUTED_SETUP_MARGIN = 0.35
 export ROUTED_HOLD_MARGIN = 0.05
 
 # fill

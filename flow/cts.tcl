@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 3_place
 set_sram_clock_advance
 
+# Clock nets are routed on Metal4 and Metal5 alone, so the tree is built for the mean of their wires.
+set_wire_rc -clock -resistance [lindex $::env(CTS_WIRE_RC) 0] -capacitance [lindex $::env(CTS_WIRE_RC) 1]
+
 # The ideal advance on the SRAM clock pins is built into the tree as skew, so their taps come that
 # much ahead of the flops around them. The tree is built with the function alone loaded, because
 # a second mode without that latency makes the builder drop it.

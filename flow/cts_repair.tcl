@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 open_stage 4_1_cts propagated
+set_wire_rc -clock -resistance [lindex $::env(CTS_WIRE_RC) 0] -capacitance [lindex $::env(CTS_WIRE_RC) 1]
 estimate_parasitics -placement
 
 repair_electrical

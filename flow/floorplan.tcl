@@ -136,56 +136,7 @@ dict for {index inst} $line_buffers {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10
 
 # pins
-# Every interface leaves on the edge that faces its neighbour. The source-driver bus splits between
-# the two gaps of the south row, pixels 0 and 1 in the west gap and pixels 2 and 3 in the east one.
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] {
-        lappend names [get_full_name $port]
-    }
-    return $names
-}
-
-set middle_low [expr {$south_y + $macro_height + $halo_y}]
-set middle_high [expr {$north_y - $halo_y}]
-set west_gap_low [expr {[lindex $column_x 0] + $macro_width + $halo_x}]
-set west_gap_high [expr {[lindex $column_x 1] - $halo_x}]
-set east_gap_low [expr {[lindex $column_x 1] + $macro_width + $halo_x}]
-set east_gap_high [expr {[lindex $column_x 2] - $halo_x}]
-
-set sd_bits [llength [get_ports sd_data*]]
-set sd_west {}
-set sd_east {}
-for {set bit 0} {$bit < $sd_bits} {incr bit} {
-    if {$bit < $sd_bits / 2} {
-        lappend sd_west "sd_data\[$bit\]"
-    } else {
-        lappend sd_east "sd_data\[$bit\]"
-    }
-}
-
-set_io_pin_constraint -pin_names [port_names {gram_*}] -region top:$core_lx-$core_ux
-set_io_pin_constraint -region left:$middle_low-$middle_high -pin_names [port_names {
-    host_* hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*
-}]
-set_io_pin_constraint -pin_names [concat $sd_west [port_names {tcon_*}]] \
-    -region bottom:$west_gap_low-$west_gap_high
-set_io_pin_constraint -pin_names [concat $sd_east [port_names {sd_valid sd_line}]] \
-    -region bottom:$east_gap_low-$east_gap_high
-set_io_pin_constraint -pin_names [port_names {rst_n test_mode scan_en scan_in* scan_out*}] \
-    -region right:$middle_low-$middle_high
-
-# Each chain's input and output sit side by side, in chain order up the east edge.
-set scan_ports {}
-for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
-    lappend scan_ports "scan_in\[$index\]" "scan_out\[$index\]"
-}
-set_io_pin_constraint -pin_names $scan_ports -group -order
-
-# clk enters at the middle of the east edge, where its tree starts.
-place_pin -pin_name clk -layer $::env(IO_PLACER_H) -force_to_die_boundary \
-    -location [list $die_ux [expr {($middle_low + $middle_high) / 2}]]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 \
-    -min_distance_in_tracks
+# Release 2.0 keeps the pins of release 1.1 where they are, from a table written from its final DEF.
+source $::env(PIN_TABLE)
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

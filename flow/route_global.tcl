@@ -18,6 +18,38 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt
 # timing repair on routed estimates
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# clock drivers on routed estimates
+# A few drivers of the tree come out of global routing with far slower edges than the tree builder
+# aimed at, and their registers then arrive late. Each such driver is taken one size up.
+proc upsize_slow_clock_drivers {limit} {
+    set larger [dict create]
+    foreach kind {buf inv} {
+        set sizes {1 2 4 8 16}
+        for {set index 0} {$index < 4} {incr index} {
+            dict set larger sg13g2_${kind}_[lindex $sizes $index] sg13g2_${kind}_[lindex $sizes $index+1]
+        }
+    }
+    set count 0
+    foreach inst [get_cells -quiet {clkbuf* clkload*}] {
+        set master [get_property $inst ref_name]
+        if {![dict exists $larger $master]} {
+            continue
+        }
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        if {[get_property $output slew_max] > $limit} {
+            replace_cell $inst [dict get $larger $master]
+            incr count
+        }
+    }
+    return $count
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set count [upsize_slow_clock_drivers $::env(CLOCK_DRIVER_SLEW)]
+    puts "route_global: $count clock drivers over $::env(CLOCK_DRIVER_SLEW) ns taken one size up"
+    estimate_parasitics -global_routing
+}
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -34,3 +34,12 @@ endef
 
 $(eval $(call release_rule,1.0))
 $(eval $(call release_rule,1.1))
+
+# Release 2.0 keeps release 1.1's pins: the committed table must be the one that its final DEF gives.
+.PHONY: pin_table
+pin_table: release_1.1
+	python3 scripts/pins_from_def.py $(RELEASES_DIR)/1.1/$(RELEASE_1.1_DEF) $(BUILD_DIR)/pins.tcl
+	@cmp -s $(BUILD_DIR)/pins.tcl $(PIN_TABLE) \
+	    || { diff $(PIN_TABLE) $(BUILD_DIR)/pins.tcl | head -n 10; \
+	         echo "pin_table: FAIL, $(PIN_TABLE) is not release 1.1's pins"; exit 1; }
+	@echo "pin_table: PASS"
