@@ -161,9 +161,15 @@ findings.
      - The runs table did not parse as a table.
      - low
      - Line ends after its border lines.
-     - The table parses as 14 rows of 11 columns.
+     - The runs table parses as one table with docutils. Its row count grows
+       with the runs and is not fixed here.
    * - F4
      - The kit's extra DRC rules had never finished on the layout.
      - low
-     - A longer drc run with the extra rules on the 1.1 layout.
-     - runs/release_1.1.rst, section Extra DRC rules.
+     - Not closed. A drc run with the extra rules on the 1.1 layout, with
+       patience 16, found no marker in the main rules and extra parts 1, 2,
+       3 and 5. Parts extra0 and extra4 had not finished after 65 minutes
+       and were stopped before landing. Release 2.0 repeats the run on its
+       own layout (finding H3).
+     - runs/release_1.1.rst, section Extra DRC rules, and
+       runs/release_2.0.rst.

@@ -139,6 +139,15 @@ Output merge
   Each output pixel is the interpolated value if its window is scaled, and the
   native store's pixel if it is native.
 
+Lanes on native pixels (from release 2.0)
+  A lane computes only the beats in which its own pixel is scaled, and the
+  window register loads only beats with at least one scaled pixel. The flags
+  come from the region lookup, registered in step with the window, so the
+  latency stays 10 cycles on every line. The window's two-word history still
+  loads on every beat, because a scaled beat after native ones needs the
+  columns read during them. The output is the same as in release 1.1 for
+  every region table; only the power changes.
+
 Blank (from release 1.1)
   While the active ``BLANK`` bit is 1, every pixel of every beat is 0 (black).
   ``sd_valid``, ``sd_line``, the line timing, the latency of 10 cycles, the

@@ -17,10 +17,10 @@ ci_layout: $(PNR_DIR)/6_final.gds
 early_synth: $(SYNTH_DIR)/scaler.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/scaler.v --out $(BUILD_DIR)/signoff_early_synth
 
-ci: ci_function equiv early_place floorplan_check ci_layout equiv_final
+ci: ci_function bench_random_start equiv early_place floorplan_check ci_layout equiv_final
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
-own_checks: scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff
+own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff
 
 # Every level from a clean checkout to GDS, the whole sign-off run with the release bars, and the own
 # checks on the layout. make -k lets every check report before the run fails.
