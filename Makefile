@@ -19,9 +19,13 @@ include flow/config.mk
 
 PNR_DIR := $(RESULTS_DIR)
 
+# Procedures that each stage sources
+STAGE_TCL = flow/load.tcl flow/parasitics.tcl
+
 # Settings that each stage reads
 KIT_SETTINGS = DESIGN_NAME PLATFORM_DIR LINE_BUFFER_MACRO LAYOUT_TECH_LEF SC_LEF ADDITIONAL_LEFS \
-    SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
+    SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SLOW_RC_SCALE FAST_RC_SCALE \
+    VIA_RESISTANCE
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA PLACE_SITE NORTH_BAND \
     MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V
 GLOBAL_PLACE_SETTINGS = PLACE_DENSITY RESET_SYNC_REGION SRAM_CLOCK_ADVANCE SCAN_CHAINS SCAN_MAX_CHAIN_LENGTH \
@@ -75,67 +79,67 @@ final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 FORCE:
 
-$(PNR_DIR)/2_1_floorplan.inputs: flow/floorplan.tcl flow/load.tcl $(SYNTH_NETLIST_FILES) $(SDC_FILE) FORCE
+$(PNR_DIR)/2_1_floorplan.inputs: flow/floorplan.tcl $(STAGE_TCL) $(SYNTH_NETLIST_FILES) $(SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS))
 $(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/2_1_floorplan.inputs
 	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
 
-$(PNR_DIR)/2_2_scan.inputs: flow/scan_swap.tcl flow/load.tcl $(PNR_DIR)/2_1_floorplan.odb FORCE
+$(PNR_DIR)/2_2_scan.inputs: flow/scan_swap.tcl $(STAGE_TCL) $(PNR_DIR)/2_1_floorplan.odb FORCE
 	$(call stage_inputs,$(KIT_SETTINGS))
 $(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/2_2_scan.inputs
 	$(call run_stage,2_2_scan,flow/scan_swap.tcl)
 
-$(PNR_DIR)/2_3_pdn.inputs: flow/pdn.tcl flow/load.tcl $(PNR_DIR)/2_2_scan.odb FORCE
+$(PNR_DIR)/2_3_pdn.inputs: flow/pdn.tcl $(STAGE_TCL) $(PNR_DIR)/2_2_scan.odb FORCE
 	$(call stage_inputs,$(KIT_SETTINGS))
 $(PNR_DIR)/2_3_pdn.odb: $(PNR_DIR)/2_3_pdn.inputs
 	$(call run_stage,2_3_pdn,flow/pdn.tcl)
 
-$(PNR_DIR)/3_1_global.inputs: flow/place_global.tcl flow/load.tcl $(PNR_DIR)/2_3_pdn.odb $(SDC_FILE) FORCE
+$(PNR_DIR)/3_1_global.inputs: flow/place_global.tcl $(STAGE_TCL) $(PNR_DIR)/2_3_pdn.odb $(SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(GLOBAL_PLACE_SETTINGS))
 $(PNR_DIR)/3_1_global.odb: $(PNR_DIR)/3_1_global.inputs
 	$(call run_stage,3_1_global,flow/place_global.tcl)
 
-$(PNR_DIR)/3_place.inputs: flow/place_detail.tcl flow/load.tcl $(PNR_DIR)/3_1_global.odb $(SDC_FILE) FORCE
+$(PNR_DIR)/3_place.inputs: flow/place_detail.tcl $(STAGE_TCL) $(PNR_DIR)/3_1_global.odb $(SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(PLACE_SETTINGS))
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.inputs
 	$(call run_stage,3_place,flow/place_detail.tcl)
 
-$(PNR_DIR)/4_1_cts.inputs: flow/cts.tcl flow/load.tcl $(PNR_DIR)/3_place.odb $(SDC_FILE) FORCE
+$(PNR_DIR)/4_1_cts.inputs: flow/cts.tcl $(STAGE_TCL) $(PNR_DIR)/3_place.odb $(SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(CTS_SETTINGS))
 $(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/4_1_cts.inputs
 	$(call run_stage,4_1_cts,flow/cts.tcl)
 
-$(PNR_DIR)/4_cts.inputs: flow/cts_repair.tcl flow/load.tcl $(PNR_DIR)/4_1_cts.odb $(SDC_FILE) \
+$(PNR_DIR)/4_cts.inputs: flow/cts_repair.tcl $(STAGE_TCL) $(PNR_DIR)/4_1_cts.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(CTS_REPAIR_SETTINGS))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.inputs
 	$(call run_stage,4_cts,flow/cts_repair.tcl)
 
-$(PNR_DIR)/5_1_grt.inputs: flow/route_global.tcl flow/load.tcl $(PNR_DIR)/4_cts.odb $(SDC_FILE) \
+$(PNR_DIR)/5_1_grt.inputs: flow/route_global.tcl $(STAGE_TCL) $(PNR_DIR)/4_cts.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(GLOBAL_ROUTE_SETTINGS))
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_1_grt.inputs
 	$(call run_stage,5_1_grt,flow/route_global.tcl)
 
-$(PNR_DIR)/5_2_route.inputs: flow/route_detail.tcl flow/load.tcl $(PNR_DIR)/5_1_grt.odb $(SDC_FILE) \
+$(PNR_DIR)/5_2_route.inputs: flow/route_detail.tcl $(STAGE_TCL) $(PNR_DIR)/5_1_grt.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(DETAIL_ROUTE_SETTINGS))
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.inputs
 	$(call run_stage,5_2_route,flow/route_detail.tcl)
 
-$(PNR_DIR)/5_3_eco.inputs: flow/eco.tcl flow/load.tcl $(PNR_DIR)/5_2_route.odb $(SDC_FILE) \
+$(PNR_DIR)/5_3_eco.inputs: flow/eco.tcl $(STAGE_TCL) $(PNR_DIR)/5_2_route.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(ECO_SETTINGS))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.inputs
 	$(call run_stage,5_3_eco,flow/eco.tcl)
 
-$(PNR_DIR)/6_1_fill.inputs: flow/fill.tcl flow/load.tcl $(PNR_DIR)/5_3_eco.odb $(SDC_FILE) \
+$(PNR_DIR)/6_1_fill.inputs: flow/fill.tcl $(STAGE_TCL) $(PNR_DIR)/5_3_eco.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(FILL_SETTINGS))
 $(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/6_1_fill.inputs
 	$(call run_stage,6_1_fill,flow/fill.tcl)
 
-$(PNR_DIR)/6_final.inputs: flow/final.tcl flow/load.tcl $(PNR_DIR)/6_1_fill.odb $(SDC_FILE) \
+$(PNR_DIR)/6_final.inputs: flow/final.tcl $(STAGE_TCL) $(PNR_DIR)/6_1_fill.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(FINAL_SETTINGS))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.inputs

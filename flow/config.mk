@@ -19,6 +19,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                    $(PLATFORM_DIR)/gds/$(LINE_BUFFER_MACRO).gds
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Sign-off reads the nominal extraction with its capacitance scaled by corner, and each cut at the
+# technology LEF's resistance in ohms.
+export SLOW_RC_SCALE = 1.12
+export FAST_RC_SCALE = 0.88
+export VIA_RESISTANCE = Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 export SYNTH_NETLIST_FILES ?= build/synth/scaler.v
 export SDC_FILE ?= constraints/scaler_func.sdc
 export SHIFT_SDC_FILE ?= constraints/scaler_shift.sdc

@@ -11,9 +11,8 @@ set block [ord::get_db_block]
 # Worst slack in ns of each scene, on wires extracted anew, and the pins over their limits
 proc worst_slacks {} {
     set spef $::env(RESULTS_DIR)/5_3_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
+    extract_spef $spef
+    read_corner_spefs $spef
     set slacks [dict create]
     foreach scene {slow fast shift_slow shift_fast} {
         foreach delay {max min} {
@@ -57,16 +56,43 @@ proc layout_state {block} {
     return [list $cells $wires]
 }
 
+# Extraction rules with every capacitance scaled. Resistance tables and values stay.
+proc write_scaled_rules {rules scaled scale} {
+    set in [open $rules]
+    set out [open $scaled w]
+    set number {[-+0-9.e]+}
+    set table ""
+    set rows 0
+    while {[gets $in line] >= 0} {
+        regexp {^Metal \d+ (\w+)} $line -> table
+        if {$table ne "RESOVER" && [regexp "^($number) ($number) ($number) ($number)\$" $line -> \
+            distance coupling fringe resistance]} {
+            set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
+            incr rows
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$rows == 0} {
+        error "$rules holds no capacitance table that could be scaled"
+    }
+}
+
 # as routed
 lassign [layout_state $block] cells_before wires_before
 set before [worst_slacks]
 
 # repair on extracted wires
-# The margins cover what sign-off's own extraction reads worse than the rules here. Each round
-# places the new and resized cells, reroutes the touched nets globally and in detail, extracts
-# again and is taken back when it gains nothing.
+# Each round places the new and resized cells, reroutes the touched nets globally and in detail,
+# extracts again and is taken back when it gains nothing. The repair extracts on its own and gives
+# every scene the same parasitics, so it gets rules whose capacitance is already scaled to the slow
+# corner. Setup is then repaired on what sign-off reads there. Hold at the fast corner is seen with
+# 27% more capacitance than sign-off gives it, and is judged on that corner's own SPEF afterwards.
+set slow_rules $results/5_3_eco_slow.rules
+write_scaled_rules $::env(RCX_RULES) $slow_rules $::env(SLOW_RC_SCALE)
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -extract_args [list -ext_model_file $slow_rules] \
     -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER)]

@@ -13,9 +13,8 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_sdc $results/6_final.sdc
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+extract_spef $results/6_final.spef
+read_corner_spefs $results/6_final.spef
 
 # timing by scene
 set summary [open $reports/6_final_summary.rpt w]

@@ -1,5 +1,7 @@
 # Kit views, corners and stage loading
 
+source [file join [file dirname [info script]] parasitics.tcl]
+
 read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -37,7 +39,7 @@ proc read_constraints {{clocks ideal}} {
     } else {
         read_sdc $::env(SDC_FILE)
     }
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_corner_rc
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
