@@ -10,9 +10,7 @@ set block [ord::get_db_block]
 
 # Worst slack in ns of each scene, on wires extracted anew, and the pins over their limits
 proc worst_slacks {} {
-    set spef $::env(RESULTS_DIR)/5_3_eco.spef
-    extract_spef $spef
-    read_corner_spefs $spef
+    time_extracted $::env(RESULTS_DIR)/5_3_eco.spef
     set slacks [dict create]
     foreach scene {slow fast shift_slow shift_fast} {
         foreach delay {max min} {

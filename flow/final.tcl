@@ -7,14 +7,15 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
 
-# The database and DEF are written before extraction, which drops the router's patches.
+# The database and DEF are written first, since extraction drops the router's patches and the fill
+# leaves the session ahead of it.
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_sdc $results/6_final.sdc
 
-extract_spef $results/6_final.spef
-read_corner_spefs $results/6_final.spef
+remove_fill
+time_extracted $results/6_final.spef
 
 # timing by scene
 set summary [open $reports/6_final_summary.rpt w]

@@ -48,6 +48,20 @@ proc open_stage {name {clocks ideal}} {
     read_constraints $clocks
 }
 
+# Sign-off reads the parasitics ahead of the constraints, so its port budgets count from the register
+# nearest the mean clock arrival on extracted wires. A stage that extracts reads its constraints again
+# behind the parasitics, and then the parasitics once more, since a port load set after them is not
+# seen until they are read again.
+proc time_extracted {spef} {
+    extract_spef $spef
+    read_corner_spefs $spef
+    set_mode func
+    read_sdc $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_mode func
+    read_corner_spefs $spef
+}
+
 # electrical repair
 # The constraints hold scan_en and test_mode by case analysis in every mode, so their nets carry no
 # slew and repair passes over them, yet sign-off holds them to the slew limit like any net. Their case

@@ -66,6 +66,15 @@ proc write_corner_spef {spef scaled corner} {
     }
 }
 
+# Sign-off's extraction passes over metal fill, while this one counts it as floating metal, which gave
+# 2.5% more capacitance on this block. A stage takes the fill out of its session before it extracts,
+# once the database is written.
+proc remove_fill {} {
+    foreach fill [[ord::get_db_block] getFills] {
+        odb::dbFill_destroy $fill
+    }
+}
+
 # The nominal SPEF and a copy for each corner beside it
 proc extract_spef {spef} {
     set_via_resistance
