@@ -32,12 +32,14 @@ file                  content                                 how it is made
 ``scaler.lef``        abstract: outline, pins, obstructions   ``write_abstract_lef`` on the routed database
 ``scaler.v``          final netlist, flat                     ``write_verilog`` on the routed database, without
                                                               fill and tap cells (antenna diodes stay in)
-``scaler.spef``       parasitics for every corner             extraction of the routed database with the
-                                                              kit's rules
+``scaler_slow.spef``  parasitics of the slow corner           the typical SPEF with 1.12 times its capacitance
+``scaler_typ.spef``   parasitics of the typical corner        extraction of the routed database with the
+                                                              kit's nominal rules
+``scaler_fast.spef``  parasitics of the fast corner           the typical SPEF with 0.88 times its capacitance
 ``scaler_slow.lib``   timing model, 1.08 V, 125 C             ``write_timing_model`` on the routed database
-                                                              and the SPEF, from ``scaler_func.sdc`` without
-                                                              driving cells, with only that corner's Liberty
-                                                              loaded
+                                                              and that corner's SPEF, from
+                                                              ``scaler_func.sdc`` without driving cells, with
+                                                              only that corner's Liberty loaded
 ``scaler_typ.lib``    timing model, 1.20 V, 25 C              as the slow view
 ``scaler_fast.lib``   timing model, 1.32 V, -40 C             as the slow view
 ``scaler_func.sdc``   constraints of the functional mode      ``flow/handoff_sdc.tcl``, which runs the
@@ -50,8 +52,14 @@ file                  content                                 how it is made
                       and the model's SDC
 ===================== ======================================= ================================================
 
-The kit has one set of extraction rules, so the one SPEF serves every
-corner. The Liberty arcs count from the ``clk`` port and so include the
+The kit has one set of extraction rules, and they are nominal. Sign-off
+reads the slow corner with 1.12 times their capacitance and the fast corner
+with 0.88 times, and the SPEF files carry exactly that. The slow and fast
+files are the typical one with only the ``*C_UNIT`` line changed (``1.12
+PF`` and ``0.88 PF``), so a reader that takes the unit from the header sees
+the scaled values. As in sign-off, every via cut has the technology LEF's
+resistance (20 ohm on ``Via1`` to ``Via4``) and the metal fill is left out
+of the extraction. The Liberty arcs count from the ``clk`` port and so include the
 block's clock insertion delay (about 2.3 ns at the slow corner), and they
 carry no derate, so the chip's SDC applies its own. Scan ports have no arcs
 in these functional views.
@@ -74,7 +82,7 @@ named as in the project's SDC.
 The read-back (``make handoff_check`` runs it alone on the views as they
 stand) reads the LEF over the kit's technology LEF, the three Liberty views,
 the netlist linked against the kit's cells and the SRAM views, the SDC of
-each mode and the SPEF. It fails on any error or warning but two: the
+each mode and the SPEF of each corner. It fails on any error or warning but two: the
 warning that ``scan_out`` has no arcs in the Liberty views, and the one that
 a session with two modes gives for commands that name no scene. It also fails
 where the pins of the LEF or a Liberty view differ from the netlist's ports,

@@ -136,8 +136,10 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
 
-# parasitics
-read_spef $handoff/scaler.spef
+# parasitics by corner
+foreach {scene corner} {slow slow typ typ fast fast shift_slow slow shift_fast fast} {
+    read_spef -corner $scene $handoff/scaler_$corner.spef
+}
 
 # Drivers without parasitics pass only where their net has no load, as on the SRAM outputs that nothing
 # reads, since the extraction writes no net without wires.
@@ -156,9 +158,9 @@ foreach {line pin_name} $unannotated {
     }
 }
 if {[llength $loaded] > 0} {
-    fail "scaler.spef: [llength $loaded] loaded nets without parasitics ([lrange $loaded 0 4])"
+    fail "scaler_*.spef: [llength $loaded] loaded nets without parasitics ([lrange $loaded 0 4])"
 }
-row scaler.spef "every loaded net annotated, $unloaded drivers without load and without parasitics"
+row scaler_*.spef "every loaded net annotated, $unloaded drivers without load and without parasitics"
 
 # Each mode must time as the project's SDC did on the routed database.
 foreach mode {func shift} prefix {"" shift_} {

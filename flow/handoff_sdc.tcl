@@ -10,8 +10,13 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(ROUTED_DESIGN)
 
 # Parasitics go in ahead of the constraints, so the register nearest the mean clock arrival is picked
-# on the extracted wires, as sign-off picks it.
-read_spef $::env(ROUTED_SPEF)
+# on the extracted wires, as sign-off picks it. Each corner reads its own SPEF.
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(HANDOFF_DIR)/scaler_$corner.spef
+    }
+}
+read_parasitics
 set ::clock_tree_built 1
 
 # The project's SDC runs command by command in the namespace replay, where each SDC command is applied
@@ -183,7 +188,7 @@ close $out
 
 # Worst slack of the mode, for the read-back to compare
 # The parasitics are read again, since the SDC's port loads count only from then on.
-read_spef $::env(ROUTED_SPEF)
+read_parasitics
 set record [open $::env(SLACK_RECORD) w]
 foreach delay {max min} {
     foreach corner {slow fast} {

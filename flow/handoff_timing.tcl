@@ -9,7 +9,7 @@ set handoff $::env(HANDOFF_DIR)
 # hand-off constraints, clocks propagated
 read_sdc $::env(VIEW_SDC)
 
-# parasitics handed on
-read_spef $handoff/scaler.spef
+# the corner's parasitics handed on
+read_spef $handoff/scaler_$::env(CORNER).spef
 
 write_timing_model -library_name scaler_$::env(CORNER) $handoff/scaler_$::env(CORNER).lib

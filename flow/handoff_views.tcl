@@ -1,5 +1,6 @@
 # Abstract, netlist and parasitics of the routed block
 
+source [file join [file dirname [info script]] parasitics.tcl]
 read_db $::env(ROUTED_DESIGN)
 set handoff $::env(HANDOFF_DIR)
 
@@ -19,6 +20,12 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $handoff/scaler.v
 
 # parasitics
-# The kit has one set of extraction rules, so one SPEF serves every corner.
+# One SPEF for each corner of the timing views, as sign-off reads them: the typical one nominal, and the
+# slow and fast ones with their capacitance scaled.
+remove_fill
+set_via_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $handoff/scaler.spef
+write_spef $handoff/scaler_typ.spef
+foreach corner {slow fast} {
+    write_corner_spef $handoff/scaler_typ.spef $handoff/scaler_$corner.spef $corner
+}

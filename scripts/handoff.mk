@@ -30,7 +30,7 @@ endef
 define mode_sdc
 	$(call handoff_session,sdc_$(1),PROJECT_SDC=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/scaler_$(1).sdc \
 	    SLACK_RECORD=$(HANDOFF_RUN_DIR)/scaler_$(1).slack ROUTED_DESIGN=$(HANDOFF_LAYOUT).odb \
-	    ROUTED_SPEF=$(HANDOFF_DIR)/scaler.spef,flow/handoff_sdc.tcl)
+	    HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff_sdc.tcl)
 	$(call handoff_written,scaler_$(1).sdc)
 endef
 
@@ -59,7 +59,7 @@ handoff:
 
 	$(call handoff_session,views,ROUTED_DESIGN=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR), \
 	    flow/handoff_views.tcl)
-	$(call handoff_written,scaler.lef scaler.v scaler.spef)
+	$(call handoff_written,scaler.lef scaler.v scaler_slow.spef scaler_typ.spef scaler_fast.spef)
 
 	$(call mode_sdc,func,$(HANDOFF_SDC_FILE))
 	$(call mode_sdc,shift,$(SHIFT_SDC_FILE))
@@ -73,8 +73,9 @@ handoff:
 
 # The stage table goes with the views whatever its verdict, which make stage_slack judges. A table
 # without its spread line stopped early and fails the target.
-	@CHECK_REPORT=$(HANDOFF_DIR)/stage_slack.rpt ROUTED_DESIGN=$(HANDOFF_LAYOUT).odb ROUTED_SPEF=$(HANDOFF_LAYOUT).spef \
-	    $(PNR) scripts/layout_checks/stage_slack.tcl > $(HANDOFF_RUN_DIR)/stage_slack.log 2>&1; \
+	@CHECK_REPORT=$(HANDOFF_DIR)/stage_slack.rpt ROUTED_DESIGN=$(HANDOFF_LAYOUT).odb \
+	    ROUTED_SPEF=$(HANDOFF_LAYOUT)_slow.spef $(PNR) scripts/layout_checks/stage_slack.tcl \
+	    > $(HANDOFF_RUN_DIR)/stage_slack.log 2>&1; \
 	    grep -q '^spread of stages' $(HANDOFF_DIR)/stage_slack.rpt \
 	    || { tail -n 5 $(HANDOFF_RUN_DIR)/stage_slack.log; echo "handoff: stage_slack.rpt is not complete"; exit 1; }
 	$(call handoff_written,stage_slack.rpt)
