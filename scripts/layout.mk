@@ -30,7 +30,8 @@ floorplan_check:
 	    $(PNR) scripts/layout_checks/floorplan_check.tcl)
 
 # The hand-off views carry the same table.
-STAGE_SLACK = ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) $(PNR) scripts/layout_checks/stage_slack.tcl
+STAGE_SLACK = ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF:.spef=_slow.spef) \
+    $(PNR) scripts/layout_checks/stage_slack.tcl
 
 stage_slack:
 	$(call run_check,stage_slack,$(STAGE_SLACK))
@@ -47,7 +48,7 @@ layout_figures:
 
 # The clk tree's insertion by part and its arrivals by group, one corner a session.
 clock_tree:
-	$(call run_check,clock_tree_slow,CORNER=slow ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) \
-	    $(PNR) scripts/layout_checks/clock_tree.tcl)
-	$(call run_check,clock_tree_fast,CORNER=fast ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF) \
-	    $(PNR) scripts/layout_checks/clock_tree.tcl)
+	$(call run_check,clock_tree_slow,CORNER=slow ROUTED_DESIGN=$(ROUTED_DESIGN) \
+	    ROUTED_SPEF=$(ROUTED_SPEF:.spef=_slow.spef) $(PNR) scripts/layout_checks/clock_tree.tcl)
+	$(call run_check,clock_tree_fast,CORNER=fast ROUTED_DESIGN=$(ROUTED_DESIGN) \
+	    ROUTED_SPEF=$(ROUTED_SPEF:.spef=_fast.spef) $(PNR) scripts/layout_checks/clock_tree.tcl)

@@ -22,10 +22,6 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(ROUTED_DESIGN)
 
-# The SDC propagates its clocks when this is set, as the flow has it behind the clock tree.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
 set routed_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -37,12 +33,22 @@ if {$routed_nets == 0} {
 }
 
 # parasitics
+# A SPEF goes in ahead of the constraints, as in sign-off, so that the port budgets count from the
+# register nearest the mean clock arrival on the extracted wires. It is read again behind them for the
+# port loads.
 if {[file exists $::env(ROUTED_SPEF)]} {
     read_spef $::env(ROUTED_SPEF)
     set parasitics $::env(ROUTED_SPEF)
 } else {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     set parasitics "extracted from $routed_nets routed nets"
+}
+
+# The SDC propagates its clocks when this is set, as the flow has it behind the clock tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+if {[file exists $::env(ROUTED_SPEF)]} {
+    read_spef $::env(ROUTED_SPEF)
 }
 
 foreach clock [all_clocks] {
