@@ -36,6 +36,23 @@ foreach scene {slow fast shift_slow shift_fast} {
     }
 }
 close $summary
+
+# worst endpoints by scene
+# Recovery and removal count with setup and hold, as in sign-off's figures.
+set endpoints [open $reports/6_final_endpoints.tsv w]
+puts $endpoints [join {scene delay slack_ns endpoint startpoint} \t]
+foreach scene {slow fast shift_slow shift_fast} {
+    foreach delay {max min} {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20 \
+            -endpoint_path_count 1 -sort_by_slack]
+        foreach path [lrange $paths 0 19] {
+            puts $endpoints [join [list $scene $delay [format %.4f [expr {[$path slack] * 1e9}]] \
+                [get_full_name [$path endpoint]] [get_full_name [$path startpoint]]] \t]
+        }
+    }
+}
+close $endpoints
+
 report_worst_slack -max -digits 3 >> $reports/6_final_summary.rpt
 report_worst_slack -min -digits 3 >> $reports/6_final_summary.rpt
 report_design_area >> $reports/6_final_summary.rpt

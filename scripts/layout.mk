@@ -10,7 +10,7 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The checks read the layout as it stands and never rebuild it, so they name no layout file as a
 # prerequisite. A missing file fails the check instead.
-.PHONY: floorplan_check stage_slack tm2_check layout_figures clock_tree
+.PHONY: floorplan_check stage_slack tm2_check layout_figures clock_tree slack_compare
 
 # Each check writes its items to a report beside the session log. It passes only when the session
 # ends well and the report's last line is its own PASS, so a session that stops early fails.
@@ -52,3 +52,11 @@ clock_tree:
 	    ROUTED_SPEF=$(ROUTED_SPEF:.spef=_slow.spef) $(PNR) scripts/layout_checks/clock_tree.tcl)
 	$(call run_check,clock_tree_fast,CORNER=fast ROUTED_DESIGN=$(ROUTED_DESIGN) \
 	    ROUTED_SPEF=$(ROUTED_SPEF:.spef=_fast.spef) $(PNR) scripts/layout_checks/clock_tree.tcl)
+
+# The final stage's worst endpoints against a sign-off run of the slack check on the same layout
+# (signoff run signoff/scaler.toml --only slack --out build/so_slack).
+SLACK_SIGNOFF ?= $(BUILD_DIR)/so_slack
+
+slack_compare:
+	$(CHECK_PYTHON) scripts/layout_checks/slack_compare.py $(PNR_DIR)/reports/6_final_endpoints.tsv \
+	    $(SLACK_SIGNOFF)
