@@ -62,7 +62,7 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export SRAM_CLOCK_ADVANCE = 1.2
-export SETUP_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.35
 export TNS_END_PERCENT = 100
 
 # clock tree
@@ -83,7 +83,7 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # repair on the routed design
-export ROUTED_SETUP_MARGIN = 0.2
+export ROUTED_SETUP_MARGIN = 0.35
 export ROUTED_HOLD_MARGIN = 0.05
 
 # fill
