@@ -30,6 +30,10 @@ S2   00:03 E2 layout                      ECO sign-off  +0.313   0      0.079  -
 X1   00:17 E2, ``hrdata[1]`` left out     ECO GDS       --       --     --     --       0   --          eco_blank
 R4   00:21 commit bba82a2, clean checkout ECO sign-off  +0.313   0      0.079  --       0   2.83        release_1.1
 R4   02:07 the same build, release 1.0    sign-off      +0.867   0      0.080  0 (*)    0   2.83        release_1.1
+K0   10:04 RTL 8979ead, flow 6a4d5fb      GDS, slack    +0.422   0      0.082  --       0   2.84        parasitic_corners
+K1   10:17 RTL 8979ead, flow 19b5bcf      GDS, slack    +0.541   0      0.074  --       0   --          parasitic_corners
+K2   10:51 RTL 8979ead, flow 5129b6a      GDS, slack    +0.541   0      0.061  --       0   --          parasitic_corners
+K3   11:03 RTL 8979ead, flow 2f9521d      GDS, slack    +0.782   0      0.081  --       0   2.86        parasitic_corners
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -50,6 +54,10 @@ left out of its list, whose final equivalence proof failed as it should.
 R4 is the release run of 1.1: ``make signoff`` from a clean checkout, with
 the ECO's configuration and then the release's, each whole and with
 ``--release``.
+
+K0 to K3 lay out the release 2.0 RTL, K0 with the flow as it was and K1 to
+K3 with the corner parasitics added step by step. Their figures are
+``signoff run --only slack`` on each layout.
 
 (*) O1 and O2 left 320 and 201 such edges (579 and 449 tracks), all with
 free tracks of their own layer. O1 and O2 are on the 2:1 outline at 62% with

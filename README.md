@@ -93,7 +93,8 @@ project's sign-off. `build/` may be a link to a cache folder.
 | `make synth`, `make gds` | release 1.0: synthesis into `build/synth`, and every layout stage to `build/pnr/6_final.gds`; a stage runs again when its inputs' content changes |
 | `make eco_layout` | release 1.1: the patched copy, its synthesis and the ECO stages on the 1.0 routed database, to `build/eco/pnr/6_final.gds` |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run of the ECO's and of the release's configuration with `--release`, each with the own checks on its layout |
-| `make handoff` | GDS, LEF, Liberty for each corner, the final netlist, SPEF, a self-contained SDC for each mode and the stage-slack table of release 1.1 in `build/handoff`, then reads them all back; `make handoff_release` does the same for release 1.0 in `build/handoff_1.0` |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, the final netlist, a self-contained SDC for each mode and the stage-slack table of release 1.1 in `build/handoff`, then reads them all back; `make handoff_release` does the same for release 1.0 in `build/handoff_1.0` |
+| `make slack_compare` | the final stage's worst slack of each mode and corner against a `signoff run signoff/scaler.toml --only slack --out build/so_slack` of the same layout, passing within 0.05 ns |
 
 ## Documents
 
