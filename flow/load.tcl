@@ -1,5 +1,7 @@
 # Kit views, corners and stage loading
 
+source [file join [file dirname [info script]] parasitics.tcl]
+
 read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -37,13 +39,27 @@ proc read_constraints {{clocks ideal}} {
     } else {
         read_sdc $::env(SDC_FILE)
     }
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_corner_rc
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc open_stage {name {clocks ideal}} {
     read_db $::env(RESULTS_DIR)/$name.odb
     read_constraints $clocks
+}
+
+# Sign-off reads the parasitics ahead of the constraints, so its port budgets count from the register
+# nearest the mean clock arrival on extracted wires. A stage that extracts reads its constraints again
+# behind the parasitics, and then the parasitics once more, since a port load set after them is not
+# seen until they are read again.
+proc time_extracted {spef} {
+    extract_spef $spef
+    read_corner_spefs $spef
+    set_mode func
+    read_sdc $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_mode func
+    read_corner_spefs $spef
 }
 
 # electrical repair
