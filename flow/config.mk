@@ -50,6 +50,20 @@ export SCAN_CHAINS = 32
 export SCAN_MAX_CHAIN_LENGTH = 1000
 export SCAN_GATE_CELL = sg13g2_and2_1
 
+# spare cells
+# Islands on a grid of columns by rows over the core, each with the gates and scan flops below and
+# the tie cells for their inputs. The spare flops share one clock gate, open only in scan shift.
+export SPARE_ISLANDS = 8 4
+export SPARE_GATES = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 \
+                     sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1
+export SPARE_FLOPS = 2
+export SPARE_FLOP_CELL = sg13g2_sdfrbp_1
+export SPARE_CLOCK_GATE_CELL = sg13g2_slgcp_1
+export SPARE_TIE_LOW_CELL = sg13g2_tielo
+export SPARE_TIE_HIGH_CELL = sg13g2_tiehi
+# Liberty gives every output a fanout limit of 8, tie cells included.
+export SPARE_TIE_FANOUT = 8
+
 # placement
 export PLACE_DENSITY = 0.70
 export RESET_SYNC_REGION = 40

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# The spare flops are stitched with the rest, so the spares come ahead of stitching.
+source [file join [file dirname [info script]] spares.tcl]
+
 # clock domain of each scan flop
 set domain [register_clocks]
 proc clock_of {inst} {
@@ -179,6 +182,9 @@ proc bisect {units count} {
 
 # Within a chain the flops are taken in a serpentine of horizontal stripes, whose height
 # sqrt(3 W H / n) keeps the sum of the stripe runs and the zigzags within them least.
+# The spare flops of a chain's area close the chain, still in serpentine order. Their clock gate is
+# shut in the function, so there they launch nothing, and a flop behind one would have an untimed
+# scan input. At the end they feed only the scan output's gate, which scan_en holds at 0.
 set chains {}
 dict for {clock count} $chain_counts {
     foreach group [bisect [dict get $units $clock] $count] {
@@ -197,9 +203,17 @@ dict for {clock count} $chain_counts {
             lappend keyed [list $row $along $unit]
         }
         set order {}
+        set spares {}
         foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-            lappend order {*}[lindex $entry 2 2]
+            foreach flop [lindex $entry 2 2] {
+                if {[dict exists $spare_flops [$flop getName]]} {
+                    lappend spares $flop
+                } else {
+                    lappend order $flop
+                }
+            }
         }
+        lappend order {*}$spares
         if {[llength $order] > $::env(SCAN_MAX_CHAIN_LENGTH)} {
             error "scan: a $clock chain of [llength $order] flops is over $::env(SCAN_MAX_CHAIN_LENGTH)"
         }
@@ -281,7 +295,8 @@ foreach chain [lsort -real -index 0 $chains] index $port_indices {
     $gate setLocation [expr {$core_right - [$gate_master getWidth]}] [$box yMin]
     $gate setPlacementStatus PLACED
 
-    puts "scan: chain $index ($clock) [llength $order] flops"
+    set spare_count [llength [lmap flop $order {expr {[dict exists $spare_flops [$flop getName]] ? 1 : [continue]}}]]
+    puts "scan: chain $index ($clock) [llength $order] flops, $spare_count of them spare"
 }
 
 write_db $::env(RESULTS_DIR)/3_1_global.odb
