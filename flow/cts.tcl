@@ -7,9 +7,15 @@ set_sram_clock_advance
 # The ideal advance on the SRAM clock pins is built into the tree as skew, so their taps come that
 # much ahead of the flops around them. The tree is built with the function alone loaded, because
 # a second mode without that latency makes the builder drop it.
+#
+# The spare flops' clock gate is enabled by scan_en alone, so with scan_en held at 0 the function
+# sees no clock behind it and the builder would leave the spare flops on one unbuffered net. scan_en's
+# case analysis is lifted while the tree is built, which opens that gate and changes no other.
+unset_case_analysis [get_ports scan_en]
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_slew $::env(CTS_MAX_SLEW) \
     -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE) -latency_as_skew
+set_case_analysis 0 [get_ports scan_en]
 
 # hclk tree delay
 # A tester runs both clocks in phase from one source, so data from hclk flops into clk flops must
@@ -20,8 +26,9 @@ proc mean_clock_arrival {clock} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -clock_pins] {
+        # The spare flops read an infinite arrival, since their gate is shut in the function.
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne ""} {
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
             set total [expr {$total + $arrival}]
             incr count
         }
