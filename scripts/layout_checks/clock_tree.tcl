@@ -60,6 +60,11 @@ proc arrival {pin inversions} {
     return $value
 }
 
+proc has_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
 # tree walk
 # Each clock cell is a node, keyed by the name of its input pin. A sink is a flop's CLK or an SRAM's
 # A_CLK. Inverters flip the edge, so each pin is read at the transition that the port's rising edge
@@ -70,6 +75,7 @@ set queue [list [list $port_net "" 0 0 0.0]]
 set nodes {}
 set sinks {}
 set other_loads 0
+set shut_gates {}
 while {[llength $queue] > 0} {
     set queue [lassign $queue item]
     lassign $item net parent inversions depth driver_arrival
@@ -104,6 +110,11 @@ while {[llength $queue] > 0} {
         if {[llength $outputs] != 1} {
             fail "clock cell [get_full_name $cell] ($ref) has [llength $outputs] outputs"
         }
+        # The spare flops' gate is shut in the function, so its branch is counted apart and not walked.
+        if {[string match *slgcp* $ref] && ![has_arrival $outputs]} {
+            lappend shut_gates [get_full_name $cell]
+            continue
+        }
         set out_inversions [expr {$inversions + [string match *inv* $ref]}]
         set out_arrival [arrival $outputs $out_inversions]
         set out_net [get_nets -of_objects $outputs]
@@ -126,7 +137,15 @@ foreach {name sink} $sinks {
         incr flop_count
     }
 }
-set clock_pins [llength [all_registers -clock clk -clock_pins]]
+set clock_pins 0
+set shut_pins 0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[has_arrival $pin]} {
+        incr clock_pins
+    } else {
+        incr shut_pins
+    }
+}
 if {[dict size $sinks] != $clock_pins} {
     fail "the walk found [dict size $sinks] sinks, the timer $clock_pins clk register pins"
 }
@@ -134,6 +153,8 @@ if {[dict size $sinks] != $clock_pins} {
 say [format "%s corner, %s with %s, clocks propagated" $corner $::env(ROUTED_DESIGN) $::env(ROUTED_SPEF)]
 say [format "clk sinks %d (%d flops, %d SRAMs), clock cells %d, clock wire %.0f um" \
     [dict size $sinks] $flop_count [expr {[dict size $sinks] - $flop_count}] [dict size $nodes] $wire_length]
+say [format "gates shut in the function: %d (%s), with %d register pins behind them" [llength $shut_gates] \
+    [join $shut_gates ", "] $shut_pins]
 
 # trunk
 # The trunk runs from the port to the first net that feeds more than one load.
