@@ -243,8 +243,12 @@ Differences that remain
   endpoints under the 0.05 ns hold margin and inserted 1,974 hold buffers,
   against 904 in K0, because it also pads endpoints that meet the margin
   narrowly. Why so many more was not looked into.
-* Only the slack check of sign-off ran on these layouts. Electrical limits,
-  clocks, power, DRC, LVS, equivalence and the bench were not run, and the
+* Besides the slack check, sign-off's ``sdc``, ``constrained``,
+  ``exceptions``, ``macros``, ``grid``, ``routing``, ``antenna``,
+  ``electrical`` and ``clocks`` checks ran on K3 alone (``--only`` runs) and
+  passed. ``make equiv_final`` proved K3's final netlist equal to the
+  synthesized one, which ``make equiv`` proved equal to the RTL. Power, IR
+  drop, DRC, LVS, the bench and the rest of sign-off were not run, and the
   typical corner was compared nowhere.
 * ``make layout_figures`` still extracts on its own at nominal values with
   the fill, and was not run.
