@@ -54,12 +54,13 @@ set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
 # functional data inputs
 # Every scan flop takes SCD while SCE is 1, so nothing is captured from its D pin in shift. The cell's
-# checks on D carry no condition on SCE and would otherwise be timed here, hclk to clk among them, at a
-# cost of about 1,750 hold cells in release 1.1. Capture runs in the functional mode's timing and pulses
-# one clock at a time, as the integration notes ask of the test program.
+# hold check on D carries no condition on SCE and would otherwise be repaired here, hclk to clk among
+# it, at a cost of about 1,750 hold cells in release 1.1. Setup to D stays timed, which bounds the
+# crossings in this mode too. Capture pulses one clock at a time, as the integration notes ask of the
+# test program, and make scan_shift shifts every chain through the routed netlist with D pins moving.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
 if {[llength $scan_flops] > 0} {
-    set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
 }
 
 # scan chains

@@ -4,26 +4,44 @@ Integration notes
 These notes are for the chip team that places the scaler next to the GRAM
 array, the DSI receiver, the timing controller and the source drivers.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds ``CTRL.BLANK``, which sends black beats with the line timing
-running (interface specification, Registers). It was made as an ECO on the
-routed database of release 1.0 (runs/eco_blank.rst). The outline, the pins
-and their order are those of release 1.0, and no cell of release 1.0 moved, so
-the block drops into the same place on the chip. The netlist, the SPEF, the
-timing views and the SDC change, and the chip team takes the views of release
-1.1 from ``make handoff`` (``build/handoff``), which writes and reads back the
-files below from the ECO's layout. Release 1.0 software,
-which writes 0 to bit 1 of ``CTRL``, sees no change.
+Release 2.0 is a full-layer respin of release 1.1's function, ``BLANK``
+included, at the same 125 MHz, the same 10-cycle latency and the same
+registers. Its lanes and window register rest on native pixels, which cuts
+the block's power on the sign-off workload (specification, Interpolation).
+The outline, the pins and their order are those of release 1.1: the
+floorplan places every pin from a table written from release 1.1's final DEF
+(``flow/pins.tcl``, checked by ``make pin_table``), and the sign-off
+configuration's ``[frozen]`` table holds pins, pin order and outline against
+that DEF, rebuilt from its commit by ``make release_1.1``. The netlist at the
+RTL freeze of release 2.0 fits release 1.1's core within 0.13 rows of area
+(``make floorplan_check``), so nothing was resized.
+
+For the chip:
+
+* Every view changes (netlist, parasitics, timing views, SDC), and the
+  chip team takes them from ``make handoff`` as before.
+* The block's clock tree now runs on Metal4 and Metal5 inside the block. The
+  block's obstructions in the LEF cover it as before.
+* Spare cells are placed over the core for later metal-only changes (section
+  Spare cells).
+* Capture in scan test must pulse one clock at a time. The shift mode no
+  longer times hold into the scan flops' ``D`` pins, and the functional mode
+  never timed hold from ``hclk`` to ``clk``, so a capture that pulses both
+  clocks together is not covered.
+
+Release 1.1 added ``CTRL.BLANK`` as an ECO on release 1.0's routed database
+(runs/eco_blank.rst). Both earlier releases are rebuilt from their commits by
+``make release_1.0`` and ``make release_1.1`` (README, Releases).
 
 Views
 -----
 
-``make handoff`` builds the views of release 1.1, the ECO's routed layout,
-into ``build/handoff`` and then reads them all back in a fresh session. ``make
-handoff_release`` does the same for release 1.0 in ``build/handoff_1.0``. Each
-takes about a minute.
+``make handoff`` builds the views of release 2.0 from its routed layout into
+``build/handoff`` and then reads them all back in a fresh session. It takes
+about a minute.
 
 ===================== ======================================= ================================================
 file                  content                                 how it is made

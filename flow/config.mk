@@ -101,7 +101,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # repair on the routed design
 export ROUTED_SETUP_MARGIN = 0.35
-export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.03
 
 # fill
 export FILL_CONFIG = $(PLATFORM_DIR)/fill.json

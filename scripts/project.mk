@@ -20,11 +20,13 @@ early_synth: $(SYNTH_DIR)/scaler.v
 ci: ci_function bench_random_start equiv early_place floorplan_check ci_layout equiv_final
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
-own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures floorplan_check handoff
+own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree floorplan_check \
+    handoff
 
-# Every level from a clean checkout to GDS, the whole sign-off run with the release bars, and the own
-# checks on the layout. make -k lets every check report before the run fails.
-signoff: $(PNR_DIR)/6_final.gds equiv equiv_final
+# Every level from a clean checkout to GDS, release 1.1's final DEF from its commit for the frozen
+# outline and pins, the whole sign-off run with the release bars, and the own checks on the layout.
+# make -k lets every check report before the run fails.
+signoff: $(PNR_DIR)/6_final.gds equiv equiv_final pin_table
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/scaler || status=1; \
 	$(MAKE) -k own_checks || status=1; \

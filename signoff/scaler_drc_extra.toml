@@ -1,7 +1,7 @@
 # Scaler block: the sign-off configuration with the kit's extra DRC rules and density, for drc runs alone
 include = "signoff/scaler.limits.toml"
 design = "design.json"
-patience = 4
+patience = 16
 
 [files]
 synth = "build/synth/scaler.v"
