@@ -60,6 +60,37 @@ proc arrival {pin inversions} {
     return $value
 }
 
+proc has_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+# A register pin without a clock arrival passes only behind the spare flops' clock gate, which is shut
+# in the function, found through the tree's buffers and inverters.
+proc behind_shut_gate {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} {
+            return 0
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return 0
+        }
+        set cell [get_cells -of_objects $driver]
+        set ref [get_property $cell ref_name]
+        if {[string match *slgcp* $ref]} {
+            return [expr {[string match spare_* [get_full_name $cell]]
+                && [has_arrival [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]}]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $ref]} {
+            return 0
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return 0
+}
+
 # tree walk
 # Each clock cell is a node, keyed by the name of its input pin. A sink is a flop's CLK or an SRAM's
 # A_CLK. Inverters flip the edge, so each pin is read at the transition that the port's rising edge
@@ -70,6 +101,7 @@ set queue [list [list $port_net "" 0 0 0.0]]
 set nodes {}
 set sinks {}
 set other_loads 0
+set shut_gates {}
 while {[llength $queue] > 0} {
     set queue [lassign $queue item]
     lassign $item net parent inversions depth driver_arrival
@@ -104,6 +136,12 @@ while {[llength $queue] > 0} {
         if {[llength $outputs] != 1} {
             fail "clock cell [get_full_name $cell] ($ref) has [llength $outputs] outputs"
         }
+        # The spare flops' gate is shut in the function, so its branch is counted apart and not walked.
+        if {[string match spare_* [get_full_name $cell]] && [string match *slgcp* $ref]
+                && ![has_arrival $outputs]} {
+            lappend shut_gates [get_full_name $cell]
+            continue
+        }
         set out_inversions [expr {$inversions + [string match *inv* $ref]}]
         set out_arrival [arrival $outputs $out_inversions]
         set out_net [get_nets -of_objects $outputs]
@@ -126,7 +164,17 @@ foreach {name sink} $sinks {
         incr flop_count
     }
 }
-set clock_pins [llength [all_registers -clock clk -clock_pins]]
+set clock_pins 0
+set shut_pins 0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[has_arrival $pin]} {
+        incr clock_pins
+    } elseif {[behind_shut_gate $pin]} {
+        incr shut_pins
+    } else {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+}
 if {[dict size $sinks] != $clock_pins} {
     fail "the walk found [dict size $sinks] sinks, the timer $clock_pins clk register pins"
 }
@@ -134,6 +182,8 @@ if {[dict size $sinks] != $clock_pins} {
 say [format "%s corner, %s with %s, clocks propagated" $corner $::env(ROUTED_DESIGN) $::env(ROUTED_SPEF)]
 say [format "clk sinks %d (%d flops, %d SRAMs), clock cells %d, clock wire %.0f um" \
     [dict size $sinks] $flop_count [expr {[dict size $sinks] - $flop_count}] [dict size $nodes] $wire_length]
+say [format "spare clock gates shut in the function: %d (%s), with %d register pins behind them" \
+    [llength $shut_gates] [join $shut_gates ", "] $shut_pins]
 
 # trunk
 # The trunk runs from the port to the first net that feeds more than one load.
