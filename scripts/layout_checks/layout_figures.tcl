@@ -82,6 +82,33 @@ proc arrivals {pins} {
     return $values
 }
 
+# A register pin without a clock arrival passes only behind the spare flops' clock gate, which is shut
+# in the function, found through the tree's buffers and inverters.
+proc behind_shut_gate {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} {
+            return 0
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return 0
+        }
+        set cell [get_cells -of_objects $driver]
+        set ref [get_property $cell ref_name]
+        if {[string match *slgcp* $ref]} {
+            set value [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+            return [expr {[string match spare_* [get_full_name $cell]] && [string is double -strict $value]
+                && abs($value) < 1e6}]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $ref]} {
+            return 0
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return 0
+}
+
 set row_format "%-6s %-5s %-6s %6s %8s %8s %8s %8s"
 say [format $row_format corner clock sinks count "min ns" "mean ns" "max ns" "skew ns"]
 foreach clock {clk hclk} {
@@ -93,9 +120,12 @@ foreach clock {clk hclk} {
     }
     set flop_pins {}
     set sram_pins {}
+    set shut_pins 0
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[get_property [get_property $pin instance] ref_name] eq $::env(LINE_BUFFER_MACRO)} {
             lappend sram_pins $pin
+        } elseif {[llength [arrivals [list $pin]]] == 0 && [behind_shut_gate $pin]} {
+            incr shut_pins
         } else {
             lappend flop_pins $pin
         }
@@ -117,6 +147,10 @@ foreach clock {clk hclk} {
         set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
         say [format $row_format $corner $clock $group [llength $values] [format %.3f $low] \
             [format %.3f $mean] [format %.3f $high] [format %.3f [expr {$high - $low}]]]
+    }
+    if {$shut_pins > 0} {
+        say [format "%-6s %-5s %d flops behind the spare clock gate, shut in the function, left out" \
+            $corner $clock $shut_pins]
     }
 }
 say "layout_figures $corner: PASS"
