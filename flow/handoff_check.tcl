@@ -140,13 +140,19 @@ set_mode func
 read_spef $handoff/scaler.spef
 
 # Drivers without parasitics pass only where their net has no load, as on the SRAM outputs that nothing
-# reads, since the extraction writes no net without wires.
+# reads, since the extraction writes no net without wires. The spare cells' outputs have no net at all.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated [regexp -all -inline -line {^ (\S+)$} $annotation]
 set loaded {}
 set unloaded 0
+set open_pins 0
 foreach {line pin_name} $unannotated {
-    set net [get_nets -of_objects [get_pins $pin_name]]
+    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+    if {$net in {"" NULL}} {
+        incr unloaded
+        incr open_pins
+        continue
+    }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
         [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {[llength $loads] > 0} {
@@ -158,7 +164,8 @@ foreach {line pin_name} $unannotated {
 if {[llength $loaded] > 0} {
     fail "scaler.spef: [llength $loaded] loaded nets without parasitics ([lrange $loaded 0 4])"
 }
-row scaler.spef "every loaded net annotated, $unloaded drivers without load and without parasitics"
+row scaler.spef "every loaded net annotated, $unloaded drivers without load and without parasitics\
+    ($open_pins of them on no net)"
 
 # Each mode must time as the project's SDC did on the routed database.
 foreach mode {func shift} prefix {"" shift_} {
