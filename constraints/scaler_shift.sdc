@@ -54,13 +54,15 @@ set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
 # functional data inputs
 # Every scan flop takes SCD while SCE is 1, so nothing is captured from its D pin in shift. The cell's
-# hold check on D carries no condition on SCE and would otherwise be repaired here, hclk to clk among
-# it, at a cost of about 1,750 hold cells in release 1.1. Setup to D stays timed, which bounds the
-# crossings in this mode too. Capture pulses one clock at a time, as the integration notes ask of the
-# test program, and make scan_shift shifts every chain through the routed netlist with D pins moving.
+# hold check on D carries no condition on SCE and would otherwise be repaired here from register to
+# register, hclk to clk among it, at a cost of about 1,750 hold cells in release 1.1. Setup to D stays
+# timed, which bounds the crossings in this mode too, and paths from the ports keep their hold check
+# like every port. Capture pulses one clock at a time, as the integration notes ask of the test
+# program, and make scan_shift shifts every chain through the routed netlist with D pins moving.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
 if {[llength $scan_flops] > 0} {
-    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
+    set_false_path -hold -from [all_registers -edge_triggered -clock_pins] \
+        -to [get_pins -of_objects $scan_flops -filter "name == D"]
 }
 
 # scan chains
