@@ -173,3 +173,92 @@ findings.
        own layout (finding H3).
      - runs/release_1.1.rst, section Extra DRC rules, and
        runs/release_2.0.rst.
+
+Release 1.1 review
+------------------
+
+Release 1.1 was reviewed after hand-off. Release 2.0 answers its four
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The flow timed other parasitics than sign-off, so the ECO's worst path
+       read 0.47 ns better in the flow and no repair looked at it.
+     - medium
+     - Every estimate and extraction of the flow times the slow corner at
+       1.12 and the fast corner at 0.88 times the nominal capacitance, with
+       the technology LEF's cut resistance. The hand-off SPEF files follow the
+       same corners.
+     - runs/parasitic_corners.rst: the flow's worst setup and hold of each
+       mode and corner within 0.05 ns of sign-off's on 8 of 8 rows
+       (``make slack_compare``).
+   * - H2
+     - Clock skew at the flops was 0.366 ns in sign-off against 0.104 ns as
+       built, and the routed-tree repair had not been tried.
+     - medium
+     - Not closed. Clock nets route on Metal4 and Metal5, the tree is built
+       for their wire, and overloaded drivers are taken one size up on
+       global routes. The routed-tree repair was tried and kept nothing.
+       The best run reached 0.297 ns. Release 2.0's skew stays in
+       signoff/pending with its figure.
+     - runs/lever_clock_hold.rst, sign-off clocks.
+   * - H3
+     - The kit's extra DRC rules were still unchecked.
+     - low
+     - Not closed. A drc run with the extra rules on release 2.0's layout was
+       started in the background beside the release work.
+     - runs/release_2.0.rst, section Extra DRC rules.
+   * - H4
+     - Rows F3 and F4 of this table were no longer true.
+     - low
+     - Each row says what was done and what is open.
+     - This table.
+
+Release 2.0 change review
+-------------------------
+
+The lane gating of release 2.0 was reviewed against the requirements before
+it landed, with seven cases worked through the RTL and in simulation: a scaled
+beat after native ones, a region edge inside a beat and overlapping regions,
+``BLANK`` set and cleared, a commit in mid-frame, scan shift with shut gates,
+reset in mid-line, and the first, last and only beats of a line. In each the
+output matched release 1.1 beat for beat. The faults below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The design list still named the ECO copy's files under
+       ``build/eco/src``, so synthesis and the bench read release 1.1's RTL,
+       and a clean checkout could not build.
+     - high
+     - The list names ``rtl/``, ``model/`` and ``tb/`` again (8c04fae).
+     - CI's clean checkout, sign-off design and bench.
+   * - G2
+     - The simulation-only step checks fired before the first reset when the
+       block started from random state, because the synchronized reset comes
+       from flops without a reset.
+     - low
+     - The checks wait until the synchronized reset has been low once.
+     - ``make bench_random_start``: fails on the RTL of 8979ead, passes now
+       (tools/logs/bench_random_start.txt).
+   * - G3
+     - The specification still declared the RTL frozen, with any change as an
+       ECO.
+     - low
+     - The RTL freeze section describes release 2.0's freeze.
+     - The specification, section RTL freeze.

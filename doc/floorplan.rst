@@ -118,22 +118,24 @@ ports                         edge    reason
 Clocks
 ------
 
-``clk`` enters at the middle of the east edge and is built as one tree. The
-tree builder runs a trunk of five cells from the port to x = 1331 um, near
-the core centre, in 0.554 ns at the slow corner, and every flop shares it.
-The flops see 2.18 to 2.50 ns of insertion at the slow corner (0.321 ns of
-skew) and 0.96 to 1.19 ns at the fast corner (0.234 ns). The tree is
-balanced to 0.104 ns on placement estimates, and the rest of the skew
-appears once the clock nets are routed. The SRAM clock pins sit on earlier
-taps, 1.2 ns ahead of the flops around them (at 1.0 ns the west SRAM reads
-missed after routing). The SRAM read then has 1.2 ns of slack at the slow
-corner, and the SRAM's input hold (``A_DIN`` and ``A_BM`` up to 1.05 ns at
-the slow corner, ``A_ADDR`` 0.85 ns) is met without hundreds of hold
-buffers. ``hclk`` has its own small tree at the west end, delayed to about
-0.64 ns behind ``clk`` at the slow corner with five delay cells. The shift mode times the
-two clocks together, and matching the trees replaced about 1,800 hold buffers
-by a handful. Every register bank and pipeline group sits behind a clock gate
-(``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
+``clk`` enters at the middle of the east edge and is built as one tree. From
+release 2.0 its nets route on Metal4 and Metal5 alone, and the tree builder
+and its repair take the mean of those two layers' wire (0.66 ohm/um, 0.126
+fF/um, scaled by corner as every estimate is), so that the tree is balanced
+for the wires that it will have. After global routing, every clock driver
+whose edge is slower than 0.15 ns at the slow corner is taken one size up
+before timing repair. The SRAM clock pins sit on earlier taps, 1.2 ns ahead
+of the flops around them, so that the SRAM read meets setup and the SRAM's
+input hold is met without hundreds of hold buffers. ``hclk`` has its own
+small tree, with delay cells at its root that bring its mean arrival behind
+``clk``'s. Every register bank and pipeline group sits behind a clock gate
+(``sg13g2_slgcp_1``) whose test enable is ``scan_en``, and from release 2.0
+the lanes' and the window register's gates close on native pixels.
+
+The skew at the flops is made when the clock nets are routed, and release
+2.0 misses its target of 0.20 ns (runs/lever_clock_hold.rst). The shift mode
+times the two clocks together. Hold into the scan flops' ``D`` pins is waived
+there, because the scan mux deselects them.
 
 The reset synchronizer drives over 15,000 reset pins, so it is placed at the
 core centre.

@@ -110,6 +110,68 @@ the project's SDC on the routed database. The top four read data bits of
 each line-buffer SRAM (``A_DOUT[60]`` to ``A_DOUT[63]``) drive nothing, so
 their 24 nets have no parasitics.
 
+Spare cells
+-----------
+
+The block carries spare gates and scan flops for a later change in metal
+only. They sit in 32 islands on an 8 x 4 grid over the core, placed after
+global placement and before the clock tree, and every island holds the same
+mix:
+
+=================== ========== ========
+cell                per island in block
+=================== ========== ========
+``sg13g2_inv_1``    2          64
+``sg13g2_nand2_1``  2          64
+``sg13g2_nor2_1``   2          64
+``sg13g2_mux2_1``   1          32
+``sg13g2_a21oi_1``  1          32
+``sg13g2_o21ai_1``  1          32
+``sg13g2_xor2_1``   1          32
+``sg13g2_buf_4``    1          32
+``sg13g2_sdfrbp_1`` 2          64
+``sg13g2_tielo``    3          96
+``sg13g2_tiehi``    1          32
+=================== ========== ========
+
+One ``sg13g2_slgcp_1`` (``spare_clock_gate``, near the core centre) clocks
+all 64 spare flops. Its enable and test enable are both on ``scan_en``, so
+the spare flops clock only in scan shift. Repair upsized some of them to
+``sg13g2_sdfrbp_2``. The spares take 8,740 um2 at global placement, 0.49% of
+the standard cells.
+
+The islands' centres lie on columns at about x = 194, 562, 929, 1298, 1668,
+2029, 2401 and 2767 um, and on rows at about y = 223 (above the south line
+buffers), 563 and 926 (lane band) and 1334 um (north band). Islands 02, 05,
+26 and 29 sit in the streets between the line buffers (y = 201 and 1289 um),
+and the other islands of the outer rows moved off the line buffers to their
+nearer free side. ``build/pnr/reports/3_1_spares.tsv`` lists every spare
+with its cell and position.
+
+======================== ================ =============
+utilization              without spares   with spares
+======================== ================ =============
+after global placement   63.28%           63.49%
+placed                   63.80%           64.01%
+routed                   66.55%           66.75%
+======================== ================ =============
+
+Every spare gate input is tied low by its island's tie cells (at most 8 pins
+each), and its output has no net. The gates, ties and tie nets carry
+dont_touch in the database. A spare flop has its D tied low, its reset tied
+high, its scan enable on ``scan_en`` and its clock from
+``spare_clock_gate``. The spare flops end their ``clk`` chains, one to four to
+a chain, ahead of the scan-out gate.
+
+To use a spare gate, its inputs move from the tie net to the new signals and
+its output is connected to the loads. To use a spare flop, D and Q are
+connected, its clock pin moves from the spare tree to a ``clk`` leaf net or a
+clock gate output near the island, and its reset moves onto the reset of the
+registers around it where the new register needs one. The flop keeps its
+scan input, scan enable and place in its chain, so full scan still holds.
+The ECO script must clear dont_touch on the cells and nets it edits. Only the
+routing layers change.
+
 Neighbours
 ----------
 
@@ -163,8 +225,8 @@ Test
 
 In ``test_mode`` the reset synchronizer is bypassed and ``rst_n`` drives the
 ``clk`` domain directly. There are 32 scan chains, each on one clock, stitched
-by location. In release 1.1 the two added flops sit in an ``hclk`` chain and a
-``clk`` chain, each ahead of a register of its own clock, so those two chains
-are one flop longer. ``scan_en`` also drives the test enable of every clock gate, and
+by location, with the spare flops at the ends of ``clk`` chains. Capture must
+pulse one clock at a time: hold from ``hclk`` to ``clk`` is timed in neither
+mode. ``scan_en`` also drives the test enable of every clock gate, and
 ``scan_out`` is 0 while ``scan_en`` is low. In shift mode both clocks run at
 40 ns and every port has 25% of the period.

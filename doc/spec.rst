@@ -304,22 +304,24 @@ gated by ``scan_en``, so it is constant in functional mode.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 480bb41 (the files under rtl/ last changed in
-56b34e4). From there on, a change to the design is made as an ECO on the
-routed database, with any RTL change as a patch beside it. Release 1.1
-(``CTRL.BLANK``) is the first such ECO, with its patches in ``eco/``. The
-outline is fixed with it, from the frozen netlist as it is placed (every flop at its
-scan twin's area) at 62% utilization and an exactly 2:1 die. The derivation
-is in the floorplan document, section Outline.
+Release 1.0's RTL was frozen at commit 480bb41, and release 1.1 added
+``CTRL.BLANK`` as an ECO on its routed database. Release 2.0 is a respin: the
+BLANK change is part of the sources, and the RTL of release 2.0 is frozen as
+of commit 8c04fae (the lanes and window register on scaled pixels). Its
+netlist fits release 1.1's outline within 0.13 rows of area, so the outline
+below stands, and the pins keep release 1.1's places and order. The
+derivation of the outline is in the floorplan document, section Outline.
 
 ======================= ==========================================
 figure                  value
 ======================= ==========================================
-standard cells          1,742,305 um2 with scan flops (1,512,210
-                        um2 as synthesized)
+standard cells          1,743,239 um2 with scan flops (1,512,609
+                        um2 as synthesized), release 2.0 without
+                        its spare cells
 line-buffer SRAMs       900,614 um2 (six macros)
 core                    2936.64 x 1451.52 um (6,118 sites, 384 rows),
                         from (13.44, 15.12)
 die                     2963.52 x 1481.76 um = 4.391 mm2, 2:1
-utilization             62.00% of the core, as placed
+utilization             62.02% of the core, as placed (release 1.0:
+                        62.00%)
 ======================= ==========================================

@@ -55,8 +55,8 @@ Three different fixes were tried, each on the full flow.
 1. Routes and model in step. Clock nets route on Metal4 and Metal5 alone, and
    the builder and its repair take their mean wire (0.66 ohm/um, 0.126 fF/um)
    for the clock. With the builder's own skew bound (``-max_skew 0.1``) this
-   gave 0.495 ns and cost 7.5 mW of clock power (run L2), without the bound
-   0.682 ns (run E4).
+   gave 0.495 ns and cost 7.5 mW of clock power (run G2), without the bound
+   0.682 ns (run T4).
 2. The router's routed-tree repair (``repair_clock_tree``), after global
    routing and after detailed routing. It counts the line buffers' clock pins,
    which the tree brings 1.2 ns early on purpose, as skew (1,514 ps of skew on
@@ -66,22 +66,22 @@ Three different fixes were tried, each on the full flow.
 3. Clock drivers that global routing overloads are taken one size up before
    timing repair (``CLOCK_DRIVER_SLEW``, 0.15 ns at the slow corner). On the
    tree of attempt 1 without the bound, 29 drivers were resized and the
-   skew fell to 0.297 ns (run E8), the best of all runs. On the platform's
-   tree (run E5) it fell from 0.546 to 0.482 ns.
+   skew fell to 0.297 ns (run T8), the best of all runs. On the platform's
+   tree (run T5) it fell from 0.546 to 0.482 ns.
 
 ======== ================================ ===== ===== ===== ===== ===== =====
 run      tree                             power clock skew  port  setup hold
                                           mW    mW    ns    skew  ns    cells
 ======== ================================ ===== ===== ===== ===== ===== =====
-L1       release 1.1's settings           88.7  15.5                    5,895
-E1       platform wire, Metal3 to Metal5  87.5  15.2  0.546 0.376 0.693 2,047
-L2       attempt 1 with -max_skew 0.1     95.0  22.7  0.495 0.375 0.326 1,351
-E4       attempt 1                        87.2  15.0  0.682 0.553 0.512 1,504
-E5       E1 with attempt 3                89.3  15.4  0.482 0.278 0.506 5,355
-E7       L2 with attempt 3                88.8  15.9  0.508 0.392 0.455 1,615
-E8       E4 with attempt 3                86.7  14.2  0.297 0.134 0.537 2,047
+G1       release 1.1's settings           88.7  15.5                    5,895
+T1       platform wire, Metal3 to Metal5  87.5  15.2  0.546 0.376 0.693 2,047
+G2       attempt 1 with -max_skew 0.1     95.0  22.7  0.495 0.375 0.326 1,351
+T4       attempt 1                        87.2  15.0  0.682 0.553 0.512 1,504
+T5       T1 with attempt 3                89.3  15.4  0.482 0.278 0.506 5,355
+T7       G2 with attempt 3                88.8  15.9  0.508 0.392 0.455 1,615
+T8       T4 with attempt 3                86.7  14.2  0.297 0.134 0.537 2,047
 ======== ================================ ===== ===== ===== ===== ===== =====
 
-Runs L2 and E1 to E4 placed the pins anew. E5 to E8 place them where release
+Runs G2 and T1 to T4 placed the pins anew. T5 to T8 place them where release
 1.1 has them, as release 2.0 does. None of these runs had the spare cells or
 the flow's parasitic corners yet.

@@ -6,7 +6,7 @@ being scaled, with a flag that the scheduler registers in its stage C, and
 loads the window register only on beats with a scaled pixel (specification,
 section "Lanes"). The window's word history still loads on every beat.
 
-Run L1 built the RTL of 8c04fae with release 1.1's flow settings
+Run G1 built the RTL of 8c04fae with release 1.1's flow settings
 (``make gds``, margins 0.2 ns setup and 0.1 ns hold, tree as before) and ran
 ``signoff run signoff/scaler.toml --only power`` on its final layout. The
 tables come from ``scripts/power/power_groups.py`` on that check's instance
@@ -15,7 +15,7 @@ table and on release 1.1's (``make power_baseline``).
 .. code-block:: text
 
     ================================ ====== ===== ========= ========
-    group                            1.1 mW L1 mW 1.1 cells L1 cells
+    group                            1.1 mW G1 mW 1.1 cells G1 cells
     ================================ ====== ===== ========= ========
     flip-flops                       61.4   44.3  15,854    15,858
     clock tree buffers and inverters 18.3   15.5  3,745     3,597
@@ -27,7 +27,7 @@ table and on release 1.1's (``make power_baseline``).
     ================================ ====== ===== ========= ========
     
     ============= =========== ========== ============= ============
-    unit          1.1 flop mW L1 flop mW 1.1 uW a flop L1 uW a flop
+    unit          1.1 flop mW G1 flop mW 1.1 uW a flop G1 uW a flop
     ============= =========== ========== ============= ============
     u_ahb_regs    0.15        0.15       0.08          0.08
     u_cfg_sync    0.03        0.03       0.02          0.02
@@ -57,7 +57,7 @@ tree below their clock gates also rest on native beats, which the budget left
 out: combinational logic fell by 5.8 mW and the tree by 2.8 mW.
 
 Hold cells rose from 4,195 to 5,895 (0.2 mW more). Release 1.1 kept the hold
-cells of release 1.0's layout, and run L1 is a new layout whose tree and hold
+cells of release 1.0's layout, and run G1 is a new layout whose tree and hold
 repair are not yet those of release 2.0 (lever 2).
 
 A fully scaled frame gains nothing from this lever: every beat then runs all
