@@ -34,6 +34,14 @@ K0   10:04 RTL 8979ead, flow 6a4d5fb      GDS, slack    +0.422   0      0.082  -
 K1   10:17 RTL 8979ead, flow 19b5bcf      GDS, slack    +0.541   0      0.074  --       0   --          parasitic_corners
 K2   10:51 RTL 8979ead, flow 5129b6a      GDS, slack    +0.541   0      0.061  --       0   --          parasitic_corners
 K3   11:03 RTL 8979ead, flow 2f9521d      GDS, slack    +0.782   0      0.081  --       0   2.86        parasitic_corners
+G1   10:11 RTL 8c04fae, flow 8c04fae      GDS, power    --       --     --     --       --  --          lever_lanes
+G2   10:27 G1, tree and hold changes      GDS, power    +0.326   0      0.045  --       --  --          lever_clock_hold
+T1   10:30 G2, platform clock wire        GDS, power    +0.693   0      0.068  --       --  --          lever_clock_hold
+T4   10:30 G2 without the skew bound      GDS, power    +0.512   0      0.028  --       --  --          lever_clock_hold
+T5   10:53 T1, drivers up, 1.1 pins       GDS, power    +0.506   0      0.070  --       --  --          lever_clock_hold
+T7   11:03 G2, drivers up, 1.1 pins       GDS, power    +0.455   0      0.062  --       --  --          lever_clock_hold
+T8   11:04 T4, drivers up, 1.1 pins       GDS, power    +0.537   0      0.080  --       --  --          lever_clock_hold
+V1   11:20 flow c42d6e5 (merged)          GDS, checks   +0.809   0      0.080  --       0   2.82        release_2.0
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -54,6 +62,12 @@ left out of its list, whose final equivalence proof failed as it should.
 R4 is the release run of 1.1: ``make signoff`` from a clean checkout, with
 the ECO's configuration and then the release's, each whole and with
 ``--release``.
+
+G1 and G2 are the power levers of release 2.0 and T1 to T8 the clock-tree
+trials, each with ``signoff run --only power,clocks,slack`` on its layout
+(runs/lever_lanes.rst, runs/lever_clock_hold.rst). V1 is the layout that
+release 2.0 signs, first built at c42d6e5; the later commits up to the
+release changed constraints and checks that leave its DEF as it is.
 
 K0 to K3 lay out the release 2.0 RTL, K0 with the flow as it was and K1 to
 K3 with the corner parasitics added step by step. Their figures are
