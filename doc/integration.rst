@@ -214,6 +214,12 @@ the synchronized request holds it still. ``rst_n`` is synchronized inside the bl
 Power
 -----
 
+Release 2.0 draws 88.8 mW on the sign-off workload at the typical corner,
+against 114.3 mW for release 1.1 (runs/release_2.0.rst). About a third of
+that workload's beats are native, and the saving comes mostly from lanes
+resting on them, so a frame that is scaled throughout gains little from
+release 2.0.
+
 The supply pins are the TopMetal1 straps (``VDD`` and ``VSS``). The block's
 static IR drop is held to 3% of the supply at its TopMetal1 pins. The chip's
 own grid adds its drop on top, so the chip-level budget must reserve its share
