@@ -85,3 +85,18 @@ T8       T4 with attempt 3                86.7  14.2  0.297 0.134 0.537 2,047
 Runs G2 and T1 to T4 placed the pins anew. T5 to T8 place them where release
 1.1 has them, as release 2.0 does. None of these runs had the spare cells or
 the flow's parasitic corners yet.
+
+The release layout
+------------------
+
+The release layout (run V1) has the spare cells and the flow's parasitic
+corners besides attempts 1 and 3, and reads 0.506 ns of skew in sign-off.
+On its slow-corner SPEF, 98% of the ``clk`` flops lie within 0.19 ns of each
+other (2.092 to 2.286 ns, mean 2.191 ns). The spread comes from two groups at
+its ends. The earliest flops (1.98 ns) are scheduler and line-buffer control
+registers in the north band. The latest (2.51 ns) are lane 2's first stage,
+behind its clock gate: the builder hung the stage's flops on five more levels
+under the gate, with ``sg13g2_buf_16`` drivers loaded with up to 0.33 pF, and
+attempt 3 cannot take a driver past the largest size. Splitting those nets,
+or a tree that balances the gated branches finer, is left for a later
+release. The figure stays in signoff/pending.
