@@ -10,6 +10,63 @@ V1). The later commits up to e18e053 changed the shift SDC's hold waiver,
 the routed hold margin, checks and documents, and every rebuild gave the same
 DEF.
 
+Run R5
+------
+
+Run R5 was ``make signoff`` in a clean checkout of commit e18e053 with an
+empty build folder, from 13:03 to 14:58 (1 h 55 min, 1 h 41 min of it in
+the rtl check). It built release 2.0 to GDS, proved both netlists, rebuilt
+release 1.1 from its commit for the frozen check and the pin table, ran the
+whole sign-off with ``--release`` and then every own check. It exited with 2
+because the sign-off verdict was FAIL. The final DEF is the one of run V1.
+
+.. code-block:: text
+
+    PASS  lock, design, size, structure, bench, equiv, placement, grid,
+          macros, antenna, coverage, crossings, parasitics, electrical,
+          slack (42 of 42), corners, gatesim (24 of 24), mutants, frozen,
+          clocks, constrained, exceptions, sdc, routing, power, ir, lvs,
+          drc, rtl, record
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail clock_skew_ns: 0.5057 (at most 0.2) [open: 0.506 ns at the flops ...]
+    SIGNOFF FAIL scaler (not signed off): 30 passed; failed: goals;
+          not applicable: rebuilt, levels, faults
+    figures: power_mw=88.8486 setup_slack_ns=0.809 hold_slack_ns=0.0798
+             clock_skew_ns=0.5057 port_skew_ns=0.2004 synth_cells=92987
+             lines 99.79% branches 99.45% mutants 100% control 95%
+
+With ``--release`` the listed skew row counts as a failure, as it should.
+The own checks all passed: ``pin_table``, the bench from a random start,
+scan shift through 32 chains of 15,922 flops, the four-state check, stage
+slack (spread 0.720 ns), TopMetal2, the clock figures and clock-tree walk at
+both corners, the floorplan check and the hand-off views with their
+read-back.
+
+Extra DRC rules
+---------------
+
+A drc run with the kit's extra rules and density
+(``signoff/scaler_drc_extra.toml``, patience 16, on a copy of the final DEF
+and GDS) started at 12:34 beside the release work, with its memory held to
+14 GB a process so that it could not stop the release run. When it was
+stopped before landing, after 2 h 32 min:
+
+=========== ==================================================
+part        result
+=========== ==================================================
+main rules  no marker (front, back and wells)
+extra1      no marker
+extra2      no marker
+extra3      no marker
+extra5      no marker
+density     56 markers, the block-level density rules
+extra0      not finished
+extra4      not finished
+=========== ==================================================
+
+extra0 and extra4 are still unchecked on this layout, as on releases 1.0
+and 1.1.
+
 Run V1
 ------
 

@@ -42,6 +42,7 @@ T5   10:53 T1, drivers up, 1.1 pins       GDS, power    +0.506   0      0.070  -
 T7   11:03 G2, drivers up, 1.1 pins       GDS, power    +0.455   0      0.062  --       --  --          lever_clock_hold
 T8   11:04 T4, drivers up, 1.1 pins       GDS, power    +0.537   0      0.080  --       --  --          lever_clock_hold
 V1   11:20 flow c42d6e5 (merged)          GDS, checks   +0.809   0      0.080  --       0   2.82        release_2.0
+R5   13:03 commit e18e053, clean checkout sign-off      +0.809   0      0.080  --       0   2.82        release_2.0
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -67,7 +68,9 @@ G1 and G2 are the power levers of release 2.0 and T1 to T8 the clock-tree
 trials, each with ``signoff run --only power,clocks,slack`` on its layout
 (runs/lever_lanes.rst, runs/lever_clock_hold.rst). V1 is the layout that
 release 2.0 signs, first built at c42d6e5; the later commits up to the
-release changed constraints and checks that leave its DEF as it is.
+release changed constraints and checks that leave its DEF as it is. R5 is
+the release run of 2.0: ``make signoff`` from a clean checkout, whole and
+with ``--release``.
 
 K0 to K3 lay out the release 2.0 RTL, K0 with the flow as it was and K1 to
 K3 with the corner parasitics added step by step. Their figures are

@@ -18,7 +18,7 @@ and 32 islands of spare cells are placed for later metal-only changes. The
 function, the 10-cycle latency, the outline, the pins and their order are
 release 1.1's.
 
-Release 2.0 is not signed off. Its clock skew at the flops, 0.506 ns, misses the 0.20 ns goal that release 1.1's review set, after three attempts, and stands in `signoff/pending` with its figure. Every other goal and check that has run on its layout passes: power 88.8 mW against at most 102.8 (release 1.1: 114.3 mW), setup slack +0.809 ns against at least +0.30, and the frozen outline, pins and pin order of release 1.1. The figures below are from run V1, sign-off `--only` runs and one `--record` run on the final layout (DEF md5 `7a15b072b15a51a150b133377fc70fb2`) built at commit e18e053; the whole release run from a clean checkout (R5) is recorded in [runs/release_2.0.rst](runs/release_2.0.rst) as far as it went.
+Release 2.0 is not signed off. Run R5, a whole `make signoff` from a clean checkout of commit e18e053 (1 h 55 min), passed 30 sign-off checks with `--release` and every own check, and ended in SIGNOFF FAIL on one goal alone: clock skew at the flops is 0.506 ns against the 0.20 ns that release 1.1's review set. Three attempts missed it, and it stands in `signoff/pending` with its figure. Power is 88.8 mW against at most 102.8 (release 1.1: 114.3 mW), setup slack +0.809 ns against at least +0.30, and the outline, pins and pin order of release 1.1 pass the frozen check. Later commits change documents only.
 
 ## Releases
 
@@ -26,7 +26,7 @@ Release 2.0 is not signed off. Its clock skew at the flops, 0.506 ns, misses the
 | --- | --- | --- | --- | --- |
 | 1.0 | the block, 92,833 synthesized cells | f012ada | run R3, SIGNOFF PASS | `make release_1.0` |
 | 1.1 | `CTRL.BLANK` as a functional ECO on 1.0's routed database | bba82a2 | run R4, SIGNOFF PASS | `make release_1.1` |
-| 2.0 | power respin, spare cells | e18e053 | run V1, not signed off (clock skew open) | `make signoff` |
+| 2.0 | power respin, spare cells | e18e053 | run R5, SIGNOFF FAIL on the clock-skew goal alone | `make signoff` |
 
 `make release_1.0` and `make release_1.1` take the files of the release's
 commit into `build/releases` and run its own make command there. Release
@@ -35,7 +35,7 @@ commit into `build/releases` and run its own make command there. Release
 
 ## Targets and results
 
-Release 2.0's figures are from run V1 (sign-off `--only` and `--record` runs on the final layout of commit e18e053), release 1.1's from
+Release 2.0's figures are from run R5 (`make signoff` from a clean checkout of commit e18e053), release 1.1's from
 run R4 ([runs/release_2.0.rst](runs/release_2.0.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst)).
 
@@ -55,10 +55,10 @@ run R4 ([runs/release_2.0.rst](runs/release_2.0.rst),
 | spare cells | about 0.5% of the standard cells | 32 islands, 8,740 um2 (0.49%), 64 spare scan flops in the chains | none | spare stage log |
 | routing | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | 7.66 m of wire, 0 router violations, no TopMetal2 shape | 7.31 m | sign-off routing, `make tm2_check` |
 | static IR drop | at most 3% a rail | 0.61% on VDD, 0.38% on VSS | 0.21% / 0.29% | sign-off ir |
-| DRC and LVS | clean, no waiver | not in run V1; see the release record | clean on the main rules | sign-off drc and lvs |
+| DRC and LVS | clean, no waiver | clean on the kit's main rules, 0 violations; LVS clean (extra rules and density not in the run, see Open) | clean on the main rules | sign-off drc and lvs |
 | scan | full scan, clock gating throughout | 15,922 (64 of them spares) scan flops in 32 chains shifted end to end | 15,854 | `make scan_shift` |
-| bench | self-checking, coverage and mutants | 12 runs pass, latency 10, 4.000 pixels a cycle; coverage and mutants in the release record | 12 runs; 99.8% / 99.4%; 30 of 30, 19 of 20 | sign-off bench, coverage, mutants |
-| equivalence | final netlist equal to the RTL | proved (`make equiv_final` on the final netlist) | proved | `make equiv equiv_final`, sign-off equiv |
+| bench | self-checking, coverage and mutants | 12 runs pass; 99.8% lines, 99.4% branches; mutants 100% and 95% on control | 12 runs; 99.8% / 99.4%; 30 of 30, 19 of 20 | sign-off bench, coverage, mutants |
+| equivalence | final netlist equal to the RTL | proved (sign-off equiv, `make equiv equiv_final`) | proved | `make equiv equiv_final`, sign-off equiv |
 
 ## Power by group
 
@@ -85,7 +85,7 @@ parasitic corners in [runs/parasitic_corners.rst](runs/parasitic_corners.rst).
 ## Open
 
 - Clock skew at the flops is 0.506 ns against the goal of at most 0.20 ns (signoff/pending). Three attempts, in [runs/lever_clock_hold.rst](runs/lever_clock_hold.rst), brought it to 0.297 ns at best (run T8, before the spare cells): clock nets on Metal4 and Metal5 with the tree built for their wire, the router's routed-tree repair (which kept nothing), and overloaded clock drivers one size up on global routes. The spread lies between whole gated branches and appears once the clock nets are routed.
-- The kit's extra DRC rules: a drc run with them on release 2.0's layout ran in the background; its outcome is in [runs/release_2.0.rst](runs/release_2.0.rst).
+- The kit's extra DRC rules: a drc run with them on release 2.0's layout (patience 16) ran beside the release run from 12:34. After 2 h 32 min the main rules and extra parts 1, 2, 3 and 5 had no marker, density had its 56 known block-level markers, and extra0 and extra4 had not finished when it was stopped before landing ([runs/release_2.0.rst](runs/release_2.0.rst)).
 - Density fails on the block alone, because TopMetal2 is left to the chip and the flow's metal fill does not reach the global 35%.
 - The SRAM macros are black boxes in DRC and LVS.
 - Capture in scan test must pulse one clock at a time ([doc/integration.rst](doc/integration.rst), Test).
