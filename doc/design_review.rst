@@ -213,8 +213,10 @@ findings.
    * - H3
      - The kit's extra DRC rules were still unchecked.
      - low
-     - Not closed. A drc run with the extra rules on release 2.0's layout was
-       started in the background beside the release work.
+     - Not closed. A drc run with the extra rules on release 2.0's layout
+       ran 2 h 32 min beside the release run. The main rules and extra parts
+       1, 2, 3 and 5 had no marker, and extra0 and extra4 had not finished
+       when it was stopped before landing.
      - runs/release_2.0.rst, section Extra DRC rules.
    * - H4
      - Rows F3 and F4 of this table were no longer true.
