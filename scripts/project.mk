@@ -23,7 +23,7 @@ ci: ci_function bench_random_start equiv early_place floorplan_check ci_layout e
 own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree floorplan_check \
     handoff
 
-# Every level from a clean checkout to GDS, release 1.1's final DEF from its commit for the frozen
+# Every level from a clean checkout to GDS, release 2.0's final DEF from its commit for the frozen
 # outline and pins, the whole sign-off run with the release bars, and the own checks on the layout.
 # make -k lets every check report before the run fails.
 signoff: $(PNR_DIR)/6_final.gds equiv equiv_final pin_table

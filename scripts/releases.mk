@@ -12,11 +12,14 @@ RELEASE_1.0_DEF := build/pnr/6_final.def
 RELEASE_1.1_COMMIT := bba82a2c128800a042303d47acbafd155a257780
 RELEASE_1.1_TARGET := eco_layout
 RELEASE_1.1_DEF := build/eco/pnr/6_final.def
+RELEASE_2.0_COMMIT := e18e053de578d4098cb640c53cc0ea9c54d8fdb6
+RELEASE_2.0_TARGET := gds
+RELEASE_2.0_DEF := build/pnr/6_final.def
 
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" PDK_ROOT="$$PDK_ROOT" \
     FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE"
 
-.PHONY: release_1.0 release_1.1
+.PHONY: release_1.0 release_1.1 release_2.0
 
 define release_rule
 release_$(1):
@@ -34,12 +37,14 @@ endef
 
 $(eval $(call release_rule,1.0))
 $(eval $(call release_rule,1.1))
+$(eval $(call release_rule,2.0))
 
-# Release 2.0 keeps release 1.1's pins: the committed table must be the one that its final DEF gives.
+# Release 2.1 keeps release 2.0's pins (which are release 1.1's): the committed table must be the one
+# that release 2.0's final DEF gives.
 .PHONY: pin_table
-pin_table: release_1.1
-	python3 scripts/pins_from_def.py $(RELEASES_DIR)/1.1/$(RELEASE_1.1_DEF) $(BUILD_DIR)/pins.tcl
+pin_table: release_2.0
+	python3 scripts/pins_from_def.py $(RELEASES_DIR)/2.0/$(RELEASE_2.0_DEF) $(BUILD_DIR)/pins.tcl
 	@cmp -s $(BUILD_DIR)/pins.tcl $(PIN_TABLE) \
 	    || { diff $(PIN_TABLE) $(BUILD_DIR)/pins.tcl | head -n 10; \
-	         echo "pin_table: FAIL, $(PIN_TABLE) is not release 1.1's pins"; exit 1; }
+	         echo "pin_table: FAIL, $(PIN_TABLE) is not release 2.0's pins"; exit 1; }
 	@echo "pin_table: PASS"

@@ -93,3 +93,17 @@ max = 13
 figure = "die_area_um2"
 min = 4250000
 max = 4600000
+
+# release 2.1: the clock tree of release 2.0 closed without giving back its power or setup margin
+# (release 2.0: 88.8 mW on the sign-off workload, +0.809 ns, skew 0.506 ns)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.20
+
+[[goal]]
+figure = "power_mw"
+max = 92.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30

@@ -1,4 +1,4 @@
-# Scaler block, release 2.0: implementation side of the sign-off configuration
+# Scaler block, release 2.1: implementation side of the sign-off configuration
 include = "signoff/scaler.limits.toml"
 design = "design.json"
 patience = 4
@@ -63,25 +63,12 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides whether a transfer is taken"
 
-# release 2.0 targets
-# Power on the same workload run and window as release 1.1's 114.3 mW, less 10%. Setup margin and
-# clock skew from release 1.1's review.
-[[goal]]
-figure = "power_mw"
-max = 102.8
+# Release 2.1's goals (clock skew, power, setup margin) are in the limits.
 
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.30
-
-[[goal]]
-figure = "clock_skew_ns"
-max = 0.20
-
-# outline and pins of release 1.1
-# make release_1.1 rebuilds its final DEF from its commit.
+# outline and pins of release 2.0 (which are release 1.1's)
+# make release_2.0 rebuilds its final DEF from its commit.
 [frozen]
-start = "build/releases/1.1/build/eco/pnr/6_final.def"
+start = "build/releases/2.0/build/pnr/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the respin keeps the block's place in the chip"
 
