@@ -16,6 +16,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_fast_1p32V_m55C.lib
+# The typical corner is read only by the layout checks.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_typ_1p20V_25C.lib
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                    $(PLATFORM_DIR)/gds/$(LINE_BUFFER_MACRO).gds
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -10,7 +10,7 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The checks read the layout as it stands and never rebuild it, so they name no layout file as a
 # prerequisite. A missing file fails the check instead.
-.PHONY: floorplan_check stage_slack tm2_check layout_figures clock_tree slack_compare
+.PHONY: floorplan_check stage_slack tm2_check layout_figures clock_tree slack_compare clock_skew
 
 # Each check writes its items to a report beside the session log. It passes only when the session
 # ends well and the report's last line is its own PASS, so a session that stops early fails.
@@ -60,3 +60,32 @@ SLACK_SIGNOFF ?= $(BUILD_DIR)/so_slack
 slack_compare:
 	$(CHECK_PYTHON) scripts/layout_checks/slack_compare.py $(PNR_DIR)/reports/6_final_endpoints.tsv \
 	    $(SLACK_SIGNOFF)
+
+# Clock skew as the register pins see it, in each mode at each corner, one session each, and the
+# table of both modes and the three corners. The typical corner reads the nominal extraction.
+CLOCK_SKEW_MODES := func shift
+CLOCK_SKEW_CORNERS := slow typ fast
+CLOCK_SKEW_SESSIONS := $(foreach m,$(CLOCK_SKEW_MODES),$(foreach c,$(CLOCK_SKEW_CORNERS),clock_skew_$(m)_$(c)))
+CLOCK_SKEW_SDC_func := $(SDC_FILE)
+CLOCK_SKEW_SDC_shift := $(SHIFT_SDC_FILE)
+CLOCK_SKEW_SPEF_slow := $(ROUTED_SPEF:.spef=_slow.spef)
+CLOCK_SKEW_SPEF_typ := $(ROUTED_SPEF)
+CLOCK_SKEW_SPEF_fast := $(ROUTED_SPEF:.spef=_fast.spef)
+# A sign-off run's timing folder on the same layout, for the comparison
+CLOCK_SKEW_SIGNOFF ?=
+
+.PHONY: $(CLOCK_SKEW_SESSIONS)
+$(CLOCK_SKEW_SESSIONS): clock_skew_%:
+	$(call run_check,clock_skew_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    MODE_SDC=$(CLOCK_SKEW_SDC_$(word 1,$(subst _, ,$*))) ROUTED_DESIGN=$(ROUTED_DESIGN) \
+	    ROUTED_SPEF=$(CLOCK_SKEW_SPEF_$(word 2,$(subst _, ,$*))) CLOCK_SKEW_TSV=$(LAYCHK_DIR)/clock_skew_$*.tsv \
+	    $(PNR) scripts/layout_checks/clock_skew.tcl)
+
+clock_skew: $(CLOCK_SKEW_SESSIONS)
+	$(MAKE) clock_skew_table
+
+.PHONY: clock_skew_table
+clock_skew_table:
+	$(call run_check,clock_skew,$(CHECK_PYTHON) scripts/layout_checks/clock_skew.py \
+	    $(foreach s,$(CLOCK_SKEW_SESSIONS),$(LAYCHK_DIR)/$(s).tsv) \
+	    $(if $(CLOCK_SKEW_SIGNOFF),--signoff $(CLOCK_SKEW_SIGNOFF)))
