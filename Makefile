@@ -34,7 +34,7 @@ SPARE_SETTINGS = SPARE_ISLANDS SPARE_GATES SPARE_FLOPS SPARE_FLOP_CELL SPARE_CLO
     SPARE_TIE_HIGH_CELL SPARE_TIE_FANOUT
 PLACE_SETTINGS = SRAM_CLOCK_ADVANCE PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN \
     TNS_END_PERCENT SCAN_CHAINS
-CTS_SETTINGS = SRAM_CLOCK_ADVANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_CAP_DERATE CTS_WIRE_RC \
+CTS_SETTINGS = CLOCK_GATE_SPAN SRAM_CLOCK_ADVANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SLEW CTS_CAP_DERATE CTS_WIRE_RC \
     CTS_ROOT_CELL CTS_HCLK_DELAY_CELL CTS_HCLK_LAG
 CTS_REPAIR_SETTINGS = SHIFT_SDC_FILE CTS_WIRE_RC SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
     HOLD_SLACK_MARGIN
@@ -42,6 +42,8 @@ GLOBAL_ROUTE_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_C
     ROUTING_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN \
     FILL_CELLS
 DETAIL_ROUTE_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CLOCK_REPAIR_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RCX_RULES \
+    CLOCK_REPAIR_SKEW CLOCK_REPAIR_ROUNDS
 ECO_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN \
     SLEW_MARGIN CAP_MARGIN
 FILL_SETTINGS = SHIFT_SDC_FILE FILL_CONFIG
@@ -64,7 +66,7 @@ define run_stage
 endef
 
 .PHONY: layout floorplan scan_swap pdn global_place place place_image early_place cts global_route \
-    detail_route eco fill final gds FORCE
+    detail_route clock_repair eco fill final gds FORCE
 layout: gds place_image
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 scan_swap: $(PNR_DIR)/2_2_scan.odb
@@ -75,6 +77,7 @@ place_image: $(PNR_DIR)/place.png
 cts: $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_1_grt.odb
 detail_route: $(PNR_DIR)/5_2_route.odb
+clock_repair: $(PNR_DIR)/5_3_clock.odb
 eco: $(PNR_DIR)/5_3_eco.odb
 fill: $(PNR_DIR)/6_1_fill.odb
 final: $(PNR_DIR)/6_final.odb
@@ -107,7 +110,7 @@ $(PNR_DIR)/3_place.inputs: flow/place_detail.tcl $(STAGE_TCL) $(PNR_DIR)/3_1_glo
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.inputs
 	$(call run_stage,3_place,flow/place_detail.tcl)
 
-$(PNR_DIR)/4_1_cts.inputs: flow/cts.tcl $(STAGE_TCL) $(PNR_DIR)/3_place.odb $(SDC_FILE) FORCE
+$(PNR_DIR)/4_1_cts.inputs: flow/cts.tcl flow/clock_gates.tcl $(STAGE_TCL) $(PNR_DIR)/3_place.odb $(SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(CTS_SETTINGS))
 $(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/4_1_cts.inputs
 	$(call run_stage,4_1_cts,flow/cts.tcl)
@@ -130,7 +133,13 @@ $(PNR_DIR)/5_2_route.inputs: flow/route_detail.tcl $(STAGE_TCL) $(PNR_DIR)/5_1_g
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.inputs
 	$(call run_stage,5_2_route,flow/route_detail.tcl)
 
-$(PNR_DIR)/5_3_eco.inputs: flow/eco.tcl $(STAGE_TCL) $(PNR_DIR)/5_2_route.odb $(SDC_FILE) \
+$(PNR_DIR)/5_3_clock.inputs: flow/clock_repair.tcl $(STAGE_TCL) $(PNR_DIR)/5_2_route.odb $(SDC_FILE) \
+    $(SHIFT_SDC_FILE) FORCE
+	$(call stage_inputs,$(KIT_SETTINGS) $(CLOCK_REPAIR_SETTINGS))
+$(PNR_DIR)/5_3_clock.odb: $(PNR_DIR)/5_3_clock.inputs
+	$(call run_stage,5_3_clock,flow/clock_repair.tcl)
+
+$(PNR_DIR)/5_3_eco.inputs: flow/eco.tcl $(STAGE_TCL) $(PNR_DIR)/5_3_clock.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(ECO_SETTINGS))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.inputs

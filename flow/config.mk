@@ -84,8 +84,12 @@ export SETUP_SLACK_MARGIN = 0.35
 export TNS_END_PERCENT = 100
 
 # clock tree
+# A clock gate's flops are shared among copies of it until each part spans at most this many um.
+export CLOCK_GATE_SPAN = 500
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
+# Longest way between two cells of the tree, in um, so that no clock net runs far on its own
+export CTS_BUF_DISTANCE = 600
 export CTS_MAX_SLEW = 0.12
 export CTS_CAP_DERATE = 0.7
 export CTS_WIRE_RC = 0.00066 0.000126
@@ -93,6 +97,9 @@ export CTS_ROOT_CELL = sg13g2_buf_16
 export CTS_HCLK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_HCLK_LAG = 0.3
 export HOLD_SLACK_MARGIN = 0.05
+# The routed trees' repair: the skew that it aims at, and its most rounds
+export CLOCK_REPAIR_SKEW = 0.12
+export CLOCK_REPAIR_ROUNDS = 4
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

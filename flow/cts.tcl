@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 3_place
 set_sram_clock_advance
 
+# Gates whose flops lie far apart are split first, so that each gate's subtree stays short.
+source [file join [file dirname [info script]] clock_gates.tcl]
+split_clock_gates $::env(CLOCK_GATE_SPAN)
+detailed_placement
+
 # Clock nets are routed on Metal4 and Metal5 alone, so the tree is built for the mean of their wires.
 set_clock_wire_rc {*}$::env(CTS_WIRE_RC)
 
@@ -17,7 +22,8 @@ set_clock_wire_rc {*}$::env(CTS_WIRE_RC)
 unset_case_analysis [get_ports scan_en]
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_slew $::env(CTS_MAX_SLEW) \
-    -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE) -latency_as_skew
+    -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -latency_as_skew
 set_case_analysis 0 [get_ports scan_en]
 
 # hclk tree delay

@@ -1,7 +1,7 @@
 # ECO on the routed design
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage 5_2_route propagated
+open_stage 5_3_clock propagated
 
 set results $::env(RESULTS_DIR)
 set reports $results/reports
@@ -52,29 +52,6 @@ proc layout_state {block} {
         }
     }
     return [list $cells $wires]
-}
-
-# Extraction rules with every capacitance scaled. Resistance tables and values stay.
-proc write_scaled_rules {rules scaled scale} {
-    set in [open $rules]
-    set out [open $scaled w]
-    set number {[-+0-9.e]+}
-    set table ""
-    set rows 0
-    while {[gets $in line] >= 0} {
-        regexp {^Metal \d+ (\w+)} $line -> table
-        if {$table ne "RESOVER" && [regexp "^($number) ($number) ($number) ($number)\$" $line -> \
-            distance coupling fringe resistance]} {
-            set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
-            incr rows
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-    if {$rows == 0} {
-        error "$rules holds no capacitance table that could be scaled"
-    }
 }
 
 # as routed
@@ -163,9 +140,9 @@ foreach limit {slew load test_slew} {
 # report
 set report [open $reports/5_3_eco.rpt w]
 if {$nothing_changed && $misses eq {}} {
-    puts $report "Nothing to fix: the routed design meets every margin, so 5_3_eco.odb is 5_2_route.odb."
+    puts $report "Nothing to fix: the routed design meets every margin, so 5_3_eco.odb is 5_3_clock.odb."
 } elseif {$nothing_changed} {
-    puts $report "Nothing changed: the repair kept no round, so 5_3_eco.odb is 5_2_route.odb."
+    puts $report "Nothing changed: the repair kept no round, so 5_3_eco.odb is 5_3_clock.odb."
 } else {
     puts $report [format "Changed: %d cells added, %d removed, %d resized, %d moved, %d nets rerouted." \
         $added_count $removed $resized $moved $rerouted]
@@ -210,7 +187,7 @@ if {$violations + $antenna_violations > 0} {
 # The copy keeps the routed database's date, which would leave it older than its own input list and
 # make the stage run again on every call, so it is dated now.
 if {$nothing_changed} {
-    file copy -force $results/5_2_route.odb $results/5_3_eco.odb
+    file copy -force $results/5_3_clock.odb $results/5_3_eco.odb
     file mtime $results/5_3_eco.odb [clock seconds]
 } else {
     write_db $results/5_3_eco.odb

@@ -92,6 +92,29 @@ proc read_corner_spefs {spef} {
     }
 }
 
+# Extraction rules with every capacitance scaled. Resistance tables and values stay.
+proc write_scaled_rules {rules scaled scale} {
+    set in [open $rules]
+    set out [open $scaled w]
+    set number {[-+0-9.e]+}
+    set table ""
+    set rows 0
+    while {[gets $in line] >= 0} {
+        regexp {^Metal \d+ (\w+)} $line -> table
+        if {$table ne "RESOVER" && [regexp "^($number) ($number) ($number) ($number)\$" $line -> \
+            distance coupling fringe resistance]} {
+            set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
+            incr rows
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$rows == 0} {
+        error "$rules holds no capacitance table that could be scaled"
+    }
+}
+
 # The tree's own clock wire, at each corner's capacitance scale
 proc set_clock_wire_rc {resistance capacitance} {
     foreach scene [get_scenes] {

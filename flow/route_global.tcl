@@ -45,11 +45,15 @@ proc upsize_slow_clock_drivers {limit} {
     return $count
 }
 
+# scan_en's case analysis is lifted meanwhile, which opens the spare flops' gate, so that the spare
+# branch is seen too.
+unset_case_analysis [get_ports scan_en]
 for {set pass 1} {$pass <= 2} {incr pass} {
     set count [upsize_slow_clock_drivers $::env(CLOCK_DRIVER_SLEW)]
     puts "route_global: $count clock drivers over $::env(CLOCK_DRIVER_SLEW) ns taken one size up"
     estimate_parasitics -global_routing
 }
+set_case_analysis 0 [get_ports scan_en]
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

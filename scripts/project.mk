@@ -20,8 +20,8 @@ early_synth: $(SYNTH_DIR)/scaler.v
 ci: ci_function bench_random_start equiv early_place floorplan_check ci_layout equiv_final
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
-own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree floorplan_check \
-    handoff
+own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
+    floorplan_check handoff
 
 # Every level from a clean checkout to GDS, release 2.0's final DEF from its commit for the frozen
 # outline and pins, the whole sign-off run with the release bars, and the own checks on the layout.
