@@ -177,7 +177,7 @@ findings.
 Release 1.1 review
 ------------------
 
-Release 1.1 was reviewed after hand-off. Release 2.0 answers its four
+Release 1.1 was reviewed after hand-off. Releases 2.0 and 2.1 answer its four
 findings.
 
 .. list-table::
@@ -204,12 +204,12 @@ findings.
      - Clock skew at the flops was 0.366 ns in sign-off against 0.104 ns as
        built, and the routed-tree repair had not been tried.
      - medium
-     - Not closed. Clock nets route on Metal4 and Metal5, the tree is built
-       for their wire, and overloaded drivers are taken one size up on
-       global routes. The routed-tree repair was tried and kept nothing.
-       The best run reached 0.297 ns. Release 2.0's skew stays in
-       signoff/pending with its figure.
-     - runs/lever_clock_hold.rst, sign-off clocks.
+     - Release 2.0 did not close it (0.506 ns). Release 2.1 splits the
+       far-reaching clock gates by place, has the builder put a cell at
+       least every 600 um, and evens out the routed tree in a stage of its
+       own: 0.139 ns in sign-off.
+     - runs/clock_skew.rst (runs W0 to W6), sign-off clocks and goals in the
+       release run.
    * - H3
      - The kit's extra DRC rules were still unchecked.
      - low
@@ -264,3 +264,59 @@ output matched release 1.1 beat for beat. The faults below were found.
      - low
      - The RTL freeze section describes release 2.0's freeze.
      - The specification, section RTL freeze.
+
+Release 2.1 plan review
+-----------------------
+
+The plan for release 2.1's clock tree was reviewed before the work began.
+Each finding has a fix and a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Judging the tree at global route decides nothing: sign-off has no
+       wire delay there, and the flow's estimate was 0.05 to 0.1 ns off.
+     - high
+     - Every candidate was detail-routed and read with ``make clock_skew``;
+       the chosen one also with ``signoff run --only clocks,slack,power``.
+       On release 2.0's layout the global-route estimate read 0.20 ns (slow)
+       and 0.15 ns (fast) over the routed tree, so no run used it.
+     - runs/clock_skew.rst, runs W0 to W6.
+   * - J2
+     - The skew figure counts the spare flops in the shift mode.
+     - high
+     - ``make clock_skew`` reads both modes at three corners, spare flops
+       included, within 2.5 ps of sign-off on release 2.0's twelve rows.
+       The routed-tree repair and the driver upsizing on global routes open
+       the spare gates.
+     - ``make clock_skew`` (an own check of ``make signoff``), sign-off
+       clocks in both modes.
+   * - J3
+     - A gate split by placement cannot be an RTL wrapper instance.
+     - medium
+     - Gates are split in the layout, before the tree is built, as copies of
+       the gate cell with the same clock, enable and test-enable nets,
+       named after the original. The RTL is release 2.0's.
+     - ``make equiv_final`` (run W2 and the release run), sign-off's
+       equivalence and clock checks, ``make scan_shift``.
+   * - J4
+     - A leaf cluster size of 8 is a limit, since the kit's fanout limit of
+       8 binds clock nets too.
+     - medium
+     - ``CTS_CLUSTER_SIZE`` stays 8; the gate copies and the distance
+       setting change the structure above the leaves.
+     - Sign-off's electrical check in the release run.
+   * - J5
+     - An extra-rule DRC run started before the layout exists checks one
+       that will not ship.
+     - low
+     - The run started on a copy of run W6's DEF and GDS, the layout that
+       the release run rebuilds.
+     - runs/release_2.1.rst, section Extra DRC rules.

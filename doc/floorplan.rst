@@ -118,24 +118,55 @@ ports                         edge    reason
 Clocks
 ------
 
-``clk`` enters at the middle of the east edge and is built as one tree. From
-release 2.0 its nets route on Metal4 and Metal5 alone, and the tree builder
-and its repair take the mean of those two layers' wire (0.66 ohm/um, 0.126
-fF/um, scaled by corner as every estimate is), so that the tree is balanced
-for the wires that it will have. After global routing, every clock driver
-whose edge is slower than 0.15 ns at the slow corner is taken one size up
-before timing repair. The SRAM clock pins sit on earlier taps, 1.2 ns ahead
-of the flops around them, so that the SRAM read meets setup and the SRAM's
-input hold is met without hundreds of hold buffers. ``hclk`` has its own
-small tree, with delay cells at its root that bring its mean arrival behind
-``clk``'s. Every register bank and pipeline group sits behind a clock gate
-(``sg13g2_slgcp_1``) whose test enable is ``scan_en``, and from release 2.0
-the lanes' and the window register's gates close on native pixels.
+``clk`` enters at the middle of the east edge and is built as one tree. Its
+nets route on Metal4 and Metal5 alone, and the tree builder and its repair
+take the mean of those two layers' wire (0.66 ohm/um, 0.126 fF/um, scaled by
+corner as every estimate is). From release 2.1 the tree is built in three
+steps, each against one cause of the skew that release 2.0 left
+(runs/clock_skew.rst):
 
-The skew at the flops is made when the clock nets are routed, and release
-2.0 misses its target of 0.20 ns (runs/lever_clock_hold.rst). The shift mode
-times the two clocks together. Hold into the scan flops' ``D`` pins is waived
-there, because the scan mux deselects them.
+* Clock gates whose flops span more than 500 um either way, or lie on both
+  sides of the north SRAM row, are split before the tree is built: each part
+  of their flops gets a copy of the gate cell at its middle, with the same
+  clock, enable and test-enable nets (``<gate>_part<n>``). Release 2.1 has
+  202 ``clk`` gates, 67 from the RTL and 135 copies over 53 of them; the
+  spare flops' gate is one of those split, into 12.
+* The builder puts a cell at least every 600 um, so no clock net runs
+  2,000 um or more on its own. Leaves take at most 8 flops within 150 um.
+  The tree is 8 to 19 cells deep from the port; each gate has 0 to 4
+  levels of cells beneath it.
+* After detailed routing, stage ``5_3_clock`` evens out the routed tree on
+  the slow corner's extraction, round by round, keeping a round only where
+  the skew falls. It took the skew from 0.302 to 0.139 ns in four rounds.
+
+After global routing, every clock driver whose edge is slower than 0.15 ns
+at the slow corner is taken one size up before timing repair, the spare
+branch included. The SRAM clock pins sit on earlier taps, about 1.2 ns ahead
+of the flops around them (1.19 to 1.24 ns at the tree stage), so that the
+SRAM read meets setup and the SRAM's input hold is met without hundreds of
+hold buffers. ``hclk`` has its own small tree, with delay cells at its root
+that bring its mean arrival behind ``clk``'s. Every register bank and pipeline
+group sits behind a clock gate (``sg13g2_slgcp_1``) whose test enable is
+``scan_en``, and from release 2.0 the lanes' and the window register's gates
+close on native pixels.
+
+Release 2.1's tree as sign-off reads it on its layout (run W6; the release
+run repeats it), register pins midway between early and late arrival, the
+SRAMs and the gates left out:
+
+============== ========== ========== ===============
+corner         ``clk``    ``hclk``   ``clk`` skew,
+               mean ns    mean ns    both modes
+============== ========== ========== ===============
+slow           2.283      2.527      0.139 ns
+typical        1.454      1.554      0.094 ns
+fast           0.991      1.007      0.092 ns
+============== ========== ========== ===============
+
+The shift mode opens the spare flops' gates and reads the same skew, since
+the spare flops lie inside the spread. Release 2.0 read 0.506 ns at slow.
+The shift mode times the two clocks together. Hold into the scan flops' ``D``
+pins is waived there, because the scan mux deselects them.
 
 The reset synchronizer drives over 15,000 reset pins, so it is placed at the
 core centre.

@@ -4,6 +4,30 @@ Integration notes
 These notes are for the chip team that places the scaler next to the GRAM
 array, the DSI receiver, the timing controller and the source drivers.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a new clock tree inside the block. Function,
+latency, throughput, the lane gating, the spare cells, the outline, the pins
+and their order are release 2.0's: the sign-off configuration's ``[frozen]``
+table holds pins, pin order and outline against release 2.0's final DEF,
+rebuilt from its commit by ``make release_2.0``, and ``make pin_table``
+checks the pin table against the same DEF.
+
+For the chip:
+
+* Every view changes again (netlist, parasitics, timing views, SDC); take
+  them from ``make handoff``.
+* The clock insertion at the slow corner rises from about 2.08 to 2.28 ns at
+  the ``clk`` flops (1.45 ns typical, 0.99 ns fast) and the skew at the flops
+  falls from 0.506 to 0.139 ns. The Liberty arcs count from the ``clk`` port
+  and include the new insertion.
+* Clock gates whose flops lay far apart are split into copies by place,
+  named ``<gate>_part<n>``, with the same enable and test enable. The spare
+  flops' gate is split into 12 such copies (section Spare cells).
+* Power on the sign-off workload is 86.5 mW against release 2.0's 88.8 mW,
+  with the tree at 13.9 mW against 16.0.
+
 Release 2.0
 -----------
 
@@ -134,9 +158,12 @@ cell                per island in block
 ``sg13g2_tiehi``    1          32
 =================== ========== ========
 
-One ``sg13g2_slgcp_1`` (``spare_clock_gate``, near the core centre) clocks
-all 64 spare flops. Its enable and test enable are both on ``scan_en``, so
-the spare flops clock only in scan shift. Repair upsized some of them to
+In release 2.0 one ``sg13g2_slgcp_1`` (``spare_clock_gate``, near the core
+centre) clocked all 64 spare flops. From release 2.1 that gate is split by
+place like the other far-reaching gates: ``spare_clock_gate`` and
+``spare_clock_gate_part1`` to ``_part11`` each clock the four to eight spare
+flops of nearby islands. Their enables and test enables are all on
+``scan_en``, so the spare flops clock only in scan shift. Repair upsized some of them to
 ``sg13g2_sdfrbp_2``. The spares take 8,740 um2 at global placement, 0.49% of
 the standard cells.
 
@@ -159,8 +186,8 @@ routed                   66.55%           66.75%
 Every spare gate input is tied low by its island's tie cells (at most 8 pins
 each), and its output has no net. The gates, ties and tie nets carry
 dont_touch in the database. A spare flop has its D tied low, its reset tied
-high, its scan enable on ``scan_en`` and its clock from
-``spare_clock_gate``. The spare flops end their ``clk`` chains, one to four to
+high, its scan enable on ``scan_en`` and its clock from its
+``spare_clock_gate`` copy. The spare flops end their ``clk`` chains, one to four to
 a chain, ahead of the scan-out gate.
 
 To use a spare gate, its inputs move from the tie net to the new signals and
@@ -214,8 +241,9 @@ the synchronized request holds it still. ``rst_n`` is synchronized inside the bl
 Power
 -----
 
-Release 2.0 draws 88.8 mW on the sign-off workload at the typical corner,
-against 114.3 mW for release 1.1 (runs/release_2.0.rst). About a third of
+Release 2.1 draws 86.5 mW on the sign-off workload at the typical corner
+(run W6, runs/clock_skew.rst), release 2.0 88.8 mW and release 1.1 114.3 mW
+(runs/release_2.0.rst). About a third of
 that workload's beats are native, and the saving comes mostly from lanes
 resting on them, so a frame that is scaled throughout gains little from
 release 2.0.

@@ -226,7 +226,7 @@ W6      W4, routed repair     0.137  0.137  0.096  0.089  2.291   782
 Skews are ``make clock_skew``'s in ns (typical and fast the larger of the two
 modes), the median is the slow ``clk`` register pins', and hold cells are the
 final DEF's ``hold*`` instances. W1 to W4 and W6 ran 16:20 to 17:01 on
-26 December, W5 at 16:46. One more run took W3's tree through the repair stage
+26 December, W5 at 16:42. One more run took W3's tree through the repair stage
 and read 0.147 ns, but its two make calls overlapped in one folder, so it
 proves only that the repair works on another tree and is not counted.
 

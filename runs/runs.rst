@@ -43,6 +43,13 @@ T7   11:03 G2, drivers up, 1.1 pins       GDS, power    +0.455   0      0.062  -
 T8   11:04 T4, drivers up, 1.1 pins       GDS, power    +0.537   0      0.080  --       --  --          lever_clock_hold
 V1   11:20 flow c42d6e5 (merged)          GDS, checks   +0.809   0      0.080  --       0   2.82        release_2.0
 R5   13:03 commit e18e053, clean checkout sign-off      +0.809   0      0.080  --       0   2.82        release_2.0
+W0   16:18 R5's build of e18e053          skew reading  --       --     --     --       --  --          clock_skew
+W1   16:20 2.0 netlist, gates split       GDS, skew     --       --     --     --       --  --          clock_skew
+W2   16:23 W1, split at the middle        GDS, skew     --       --     --     --       --  --          clock_skew
+W3   16:27 W2, a cell every 300 um        GDS, skew     --       --     --     --       --  --          clock_skew
+W4   16:35 W2, a cell every 600 um        GDS, skew     --       --     --     --       --  --          clock_skew
+W5   16:42 W2, routed-tree repair         GDS, skew     --       --     --     --       --  --          clock_skew
+W6   16:57 W4, repair stage (0bc8bf2)     GDS, power    +0.823   0      0.061  --       0   --          clock_skew
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -71,6 +78,13 @@ release 2.0 signs, first built at c42d6e5; the later commits up to the
 release changed constraints and checks that leave its DEF as it is. R5 is
 the release run of 2.0: ``make signoff`` from a clean checkout, whole and
 with ``--release``.
+
+W0 is ``make clock_skew`` on release 2.0's layout, and W1 to W6 lay out
+release 2.0's netlist with the clock-tree changes of release 2.1, each read
+with ``make clock_skew`` on its final layout; W6 also with ``signoff run
+--only clocks,slack,power``, whose figures its row gives. W6's layout is the
+one that release 2.1 ships, built again by ``make gds`` at 0bc8bf2 with the
+same DEF (runs/clock_skew.rst).
 
 K0 to K3 lay out the release 2.0 RTL, K0 with the flow as it was and K1 to
 K3 with the corner parasitics added step by step. Their figures are
