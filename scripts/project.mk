@@ -46,7 +46,7 @@ picture: $(PNR_DIR)/6_final.odb flow/image.tcl
 .PHONY: power_groups power_baseline
 POWER_TABLE ?= $(BUILD_DIR)/signoff/scaler/power/instances.tsv
 power_groups:
-	python3 scripts/power/power_groups.py 2.0=$(POWER_TABLE)
+	python3 scripts/power/power_groups.py 2.1=$(POWER_TABLE)
 
 # Release 1.1's power check, rebuilt from its commit, for the before column
 power_baseline: release_1.1
