@@ -223,6 +223,25 @@ W5      W2, routed repair     0.214  0.230  0.194  0.168  2.196   1,300
 W6      W4, routed repair     0.137  0.137  0.096  0.089  2.291   782
 ======= ===================== ====== ====== ====== ====== ======= =====
 
+W4's layout was built again afterwards from W6's routed database without the
+repair stage (same final DEF, md5 828dcda1...) and read with ``signoff run
+--only clocks,slack,power`` as well:
+
+======= ========== ========== ====== ======== ======= ======= ======
+run     skew slow  skew fast  power  clock    setup   hold    port
+        ns         ns         mW     mW       ns      ns      skew ns
+======= ========== ========== ====== ======== ======= ======= ======
+W4      0.285      0.182      88.8   16.1     +0.815  +0.063  0.195
+W6      0.139      0.092      86.5   13.9     +0.823  +0.061  0.064
+======= ========== ========== ====== ======== ======= ======= ======
+
+The repair stage took 0.146 ns of skew and 2.2 mW of tree power off W4's
+routed tree. On W4, ``make clock_skew`` read 0.017 ns more than sign-off at
+the slow corner (0.302 against 0.285), where on W0 and W6 the two were within
+2.5 ps. The difference was not traced further. Runs W1 to W3 and W5 were
+read with ``make clock_skew`` alone and their layouts were not kept, so they
+have no sign-off figures; each read over the goal.
+
 Skews are ``make clock_skew``'s in ns (typical and fast the larger of the two
 modes), the median is the slow ``clk`` register pins', and hold cells are the
 final DEF's ``hold*`` instances. W1 to W4 and W6 ran 16:20 to 17:01 on
