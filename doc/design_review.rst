@@ -285,7 +285,9 @@ Each finding has a fix and a test or run.
        wire delay there, and the flow's estimate was 0.05 to 0.1 ns off.
      - high
      - Every candidate was detail-routed and read with ``make clock_skew``;
-       the chosen one also with ``signoff run --only clocks,slack,power``.
+       the chosen one (W6) and the same tree without the repair stage (W4)
+       also with ``signoff run --only clocks,slack,power``. Runs W1 to W3
+       and W5 have no sign-off reading, since their layouts were not kept.
        On release 2.0's layout the global-route estimate read 0.20 ns (slow)
        and 0.15 ns (fast) over the routed tree, so no run used it.
      - runs/clock_skew.rst, runs W0 to W6.
