@@ -213,11 +213,11 @@ findings.
    * - H3
      - The kit's extra DRC rules were still unchecked.
      - low
-     - Not closed. A drc run with the extra rules on release 2.0's layout
-       ran 2 h 32 min beside the release run. The main rules and extra parts
-       1, 2, 3 and 5 had no marker, and extra0 and extra4 had not finished
-       when it was stopped before landing.
-     - runs/release_2.0.rst, section Extra DRC rules.
+     - Partly closed. A drc run with the extra rules on release 2.1's layout
+       (patience 64) found no marker in the main rules and extra parts 1 to
+       5; extra4 finished for the first time, after 2 h 15 min. extra0 was
+       still running when the release landed.
+     - runs/release_2.1.rst, section Extra DRC rules.
    * - H4
      - Rows F3 and F4 of this table were no longer true.
      - low
@@ -306,15 +306,16 @@ Each finding has a fix and a test or run.
      - Gates are split in the layout, before the tree is built, as copies of
        the gate cell with the same clock, enable and test-enable nets,
        named after the original. The RTL is release 2.0's.
-     - ``make equiv_final`` (run W2 and the release run), sign-off's
-       equivalence and clock checks, ``make scan_shift``.
+     - ``make equiv_final`` (run W2 and release run R6), and in R6
+       sign-off's equivalence and clock checks and ``make scan_shift``
+       (32 chains, 15,922 flops), all passed.
    * - J4
      - A leaf cluster size of 8 is a limit, since the kit's fanout limit of
        8 binds clock nets too.
      - medium
      - ``CTS_CLUSTER_SIZE`` stays 8; the gate copies and the distance
        setting change the structure above the leaves.
-     - Sign-off's electrical check in the release run.
+     - Sign-off's electrical check (19 of 19 items) in release run R6.
    * - J5
      - An extra-rule DRC run started before the layout exists checks one
        that will not ship.

@@ -50,6 +50,7 @@ W3   16:27 W2, a cell every 300 um        GDS, skew     --       --     --     -
 W4   16:35 W2, a cell every 600 um        GDS, skew     --       --     --     --       --  --          clock_skew
 W5   16:42 W2, routed-tree repair         GDS, skew     --       --     --     --       --  --          clock_skew
 W6   16:57 W4, repair stage (0bc8bf2)     GDS, power    +0.823   0      0.061  --       0   --          clock_skew
+R6   17:49 commit c91d294, clean checkout sign-off      +0.823   0      0.061  --       0   2.80        release_2.1
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -84,7 +85,9 @@ release 2.0's netlist with the clock-tree changes of release 2.1, each read
 with ``make clock_skew`` on its final layout; W6 also with ``signoff run
 --only clocks,slack,power``, whose figures its row gives. W6's layout is the
 one that release 2.1 ships, built again by ``make gds`` at 0bc8bf2 with the
-same DEF (runs/clock_skew.rst).
+same DEF (runs/clock_skew.rst). R6 is the release run of 2.1: ``make
+signoff`` from a clean checkout, whole and with ``--release``, which built
+W6's DEF again.
 
 K0 to K3 lay out the release 2.0 RTL, K0 with the flow as it was and K1 to
 K3 with the corner parasitics added step by step. Their figures are
