@@ -213,10 +213,10 @@ findings.
    * - H3
      - The kit's extra DRC rules were still unchecked.
      - low
-     - Partly closed. A drc run with the extra rules on release 2.1's layout
-       (patience 64) found no marker in the main rules and extra parts 1 to
-       5; extra4 finished for the first time, after 2 h 15 min. extra0 was
-       still running when the release landed.
+     - Closed for the extra rules. A drc run with them on release 2.1's
+       layout (patience 64) finished every part in 2 h 38 min, with no
+       marker in the main rules or in extra parts 0 to 5. Density still
+       fails on the block alone, as the README lists.
      - runs/release_2.1.rst, section Extra DRC rules.
    * - H4
      - Rows F3 and F4 of this table were no longer true.

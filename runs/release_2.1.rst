@@ -90,7 +90,8 @@ A drc run with the kit's extra rules and density
 (``signoff/scaler_drc_extra.toml`` with ``patience = 64``, on copies of W6's
 DEF and GDS, md5 ``754f12d4...`` and ``c8ede269...``, the layout that R6
 rebuilt) started at 17:11 beside the release work, with its memory held to
-14 GB a process. State at 19:40, after 2 h 29 min:
+14 GB a process. It ended at 19:49, after 2 h 38 min, with every part
+finished:
 
 =========== ==================================================
 part        result
@@ -105,9 +106,11 @@ extra5      no marker, done 17:47
 density     55 block-level markers, done 17:33 (M2Fil.h 21, M3Fil.h
             16, M4Fil.h 10, M5Fil.h 1, AFil.g 1, M1.j to M5.j one
             each, TM2.c 1); release 2.0's run gave 56
-extra0      still running
+extra0      no marker, done 19:49 after 2 h 34 min (unfinished in
+            releases 1.1 and 2.0)
 =========== ==================================================
 
-The block alone fails density because TopMetal2 is left to the chip and the
+Its verdict was SIGNOFF FAIL on ``drc`` (3 of 14 items passed) for the 11
+density rules above alone. The block alone fails density because TopMetal2 is left to the chip and the
 flow's metal fill does not reach the global densities, as in the earlier
 releases.

@@ -60,7 +60,7 @@ of commit c91d294), release 2.0's from run R5
 | spare cells | about 0.5% of the standard cells | 32 islands, 64 spare scan flops in the chains, behind 12 gate copies | 32 islands | spare stage log |
 | routing | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | 7.65 m of wire, 0 router violations, no TopMetal2 shape | 7.66 m | sign-off routing, `make tm2_check` |
 | static IR drop | at most 3% a rail | 0.63% on VDD, 0.38% on VSS | 0.61% / 0.38% | sign-off ir |
-| DRC and LVS | clean, no waiver | clean on the kit's main rules, 0 violations; LVS clean (extra rules and density in a separate run, see Open) | clean on the main rules | sign-off drc and lvs |
+| DRC and LVS | clean, no waiver | clean on the kit's main rules, 0 violations; LVS clean; the extra rules clean in a separate run, where density fails on the block alone (see Open) | clean on the main rules | sign-off drc and lvs |
 | scan | full scan, clock gating throughout | 15,922 (64 of them spares) scan flops in 32 chains shifted end to end | the same | `make scan_shift` |
 | bench | self-checking, coverage and mutants | 12 runs pass; 99.8% lines, 99.4% branches; mutants 100% and 95% on control | 12 runs; 99.8% / 99.4%; 100% and 95% | sign-off bench, coverage, mutants |
 | equivalence | final netlist equal to the RTL | proved (sign-off equiv, `make equiv equiv_final`) | proved | `make equiv equiv_final`, sign-off equiv |
@@ -92,7 +92,7 @@ parasitic corners in [runs/parasitic_corners.rst](runs/parasitic_corners.rst).
 
 ## Open
 
-- The kit's extra DRC rules: a drc run with them on release 2.1's layout (patience 64) started at 17:11. By 19:40 the main rules and extra parts 1 to 5 had no marker (extra4 finished for the first time, after 2 h 15 min), density had its 55 known block-level markers, and extra0 was still running ([runs/release_2.1.rst](runs/release_2.1.rst)).
+- The kit's extra DRC rules passed on release 2.1's layout in a separate drc run (patience 64, 17:11 to 19:49): no marker in the main rules or in any of the six extra parts, and extra0 and extra4 finished for the first time ([runs/release_2.1.rst](runs/release_2.1.rst)). That run fails only on density, below.
 - Density fails on the block alone, because TopMetal2 is left to the chip and the flow's metal fill does not reach the global 35%.
 - The SRAM macros are black boxes in DRC and LVS.
 - The rtl check compares 941 of its 49,589 points on random cycles rather than by proof; `make equiv` and `make equiv_final` prove the whole netlist.
