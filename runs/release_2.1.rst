@@ -81,7 +81,8 @@ Continuous integration
 ----------------------
 
 ``bash .ci/run`` in a clean clone of c91d294 with an empty ``HOME`` passed in
-1,406 s (23 min 26 s), from 17:23.
+1,406 s (23 min 26 s), from 17:23, and again in a clean clone of 32589c8
+(the release documents) in 1,249 s, from 19:36.
 
 Extra DRC rules
 ---------------
