@@ -181,4 +181,5 @@ include scripts/sim.mk
 include scripts/layout.mk
 include scripts/handoff.mk
 include scripts/releases.mk
+include scripts/eco.mk
 include scripts/project.mk
