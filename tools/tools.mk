@@ -84,3 +84,60 @@ BENCH_RANDOM_START_SIM = $(BENCH_SIM) --two-state=random:5 --two-state-module sc
 # Liberty views, which the read-back also checks by name. STA-1556 is a session with two modes telling
 # that commands without a scene take the first one.
 export HANDOFF_ALLOWED_WARNINGS = STA-9716 STA-1556
+
+# synthesis of the ECO's patched copy
+# The same script as the release on the sources that make eco_src patched. Their list is read from the
+# patched design list when the rule runs, since the copy is made by then.
+ECO_SYNTH_DIR := $(BUILD_DIR)/eco/synth
+ECO_SYNTH_SDC := $(BUILD_DIR)/eco/src/constraints/scaler_func.sdc
+ECO_RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(BUILD_DIR)/eco/src/design.json"))["files"]))')
+
+$(ECO_SYNTH_DIR)/scaler.inputs: tools/synth.tcl eco_src FORCE
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@md5sum tools/synth.tcl $(ECO_SYNTH_SDC) $(BUILD_DIR)/eco/src/design.json $(ECO_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_DIR)/scaler.v: $(ECO_SYNTH_DIR)/scaler.inputs
+	rm -rf $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
+	mkdir -p $(ECO_SYNTH_DIR)
+	gatesyn --run-record $(ECO_SYNTH_DIR)/synth.run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_SDC) \
+	    $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(ECO_SYNTH_DIR)/synth.log || true
+	cat $(ECO_SYNTH_DIR)/reports/summary.txt
+
+.PHONY: eco_synth
+eco_synth: $(ECO_SYNTH_DIR)/scaler.v
+
+# equivalence of the ECO
+# The patched RTL against its synthesized netlist, and the ECO's final netlist against that netlist, as
+# for the release. The final proof is what shows that the spare gates give exactly the patched design.
+ECO_EQ_DIR := $(BUILD_DIR)/eco/eqcheck
+ECO_EQ_FINAL_DIR := $(BUILD_DIR)/eco/eqfinal
+ECO_FINAL_NETLIST := $(BUILD_DIR)/eco/pnr/6_final.v
+
+.PHONY: eco_equiv eco_equiv_final
+eco_equiv: $(ECO_EQ_DIR)/eqcheck.json
+
+$(ECO_EQ_DIR)/eqcheck.json: $(ECO_SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/remove_ports.py
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/golden $(ECO_EQ_DIR)/netlist
+	gatesyn ref --top scaler --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads 3 --all-boxes --remove-port scan_out \
+	    --findings $(ECO_EQ_DIR)/golden/findings.txt -o $(ECO_EQ_DIR)/golden/scaler.v $(ECO_RTL_FILES) \
+	    > $(ECO_EQ_DIR)/golden/ref.log 2>&1 || { tail -n 40 $(ECO_EQ_DIR)/golden/ref.log; exit 1; }
+	python3 tools/remove_ports.py --top scaler --port scan_out $(ECO_SYNTH_DIR)/scaler.v $(ECO_EQ_DIR)/netlist/scaler.v
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(ECO_EQ_DIR)/eqcheck.yaml
+	cd "$$(realpath $(ECO_EQ_DIR))" && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
+	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
+	grep -E 'Verdict' $(ECO_EQ_DIR)/eqcheck.out
+
+eco_equiv_final: $(ECO_EQ_DIR)/eqcheck.json tools/eqcheck_final.yaml tools/remove_ports.py
+	rm -rf $(ECO_EQ_FINAL_DIR)
+	mkdir -p $(ECO_EQ_FINAL_DIR)/golden $(ECO_EQ_FINAL_DIR)/netlist
+	cp $(ECO_EQ_DIR)/netlist/scaler.v $(ECO_EQ_FINAL_DIR)/golden/scaler.v
+	python3 tools/remove_ports.py --top scaler --port scan_out $(ECO_FINAL_NETLIST) \
+	    $(ECO_EQ_FINAL_DIR)/netlist/scaler.v
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck_final.yaml \
+	    > $(ECO_EQ_FINAL_DIR)/eqcheck.yaml
+	cd "$$(realpath $(ECO_EQ_FINAL_DIR))" && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
+	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
+	grep -E 'Verdict' $(ECO_EQ_FINAL_DIR)/eqcheck.out
