@@ -27,3 +27,88 @@ eco_src:
 .PHONY: eco_function
 eco_function: eco_src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_eco_function
+
+# layout
+# The ECO starts from release 2.1's final database, fill included, and changes metal only: the patch's
+# gates go onto spares of one island, the changed nets are routed on Metal2 and Metal3 with every
+# other wire held, the routes are spliced into the patched DEF, and the fill on Metal1 to Metal3 is
+# made again over the area of the change. The release's final stage then runs on the ECO's folder.
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_START := $(PNR_DIR)/6_final.odb
+ECO_GATES := eco/unmapped_gates.tcl
+ECO_SDC := $(ECO_SRC)/constraints/scaler_func.sdc
+ECO_SHIFT_SDC := $(ECO_SRC)/constraints/scaler_shift.sdc
+# The output of spare_17_0_inv_1 lies under release 2.1's Metal2 wires, and the router finds no
+# access point on it (DRT-0073), so the other inverter of its island is taken.
+export ECO_SKIP_SPARES = spare_17_0_inv_1
+export ECO_TOP_LAYER = Metal3
+export ECO_ROUTE_MARGIN = 20
+ECO_FILL_LAYERS := Metal1 Metal2 Metal3
+
+define eco_inputs
+	@mkdir -p $(ECO_PNR_DIR)
+	@{ md5sum $(filter-out FORCE eco_src,$^); $(foreach v,$(1),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define eco_stage
+	@echo "eco: $(1)"
+	@/usr/bin/time -f '$(1) %e s' -o $(ECO_PNR_DIR)/$(1).time env RESULTS_DIR=$(ECO_PNR_DIR) \
+	    SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC) ECO_RESULTS=$(ECO_PNR_DIR) ECO_START=$(ECO_START) \
+	    ECO_GATES=$(ECO_GATES) ECO_FILL_CONFIG=$(ECO_PNR_DIR)/fill_low.json \
+	    $(PNR) -log $(ECO_PNR_DIR)/$(1).log $(2) > /dev/null \
+	    || { rm -f $(ECO_PNR_DIR)/$(3); tail -n 20 $(ECO_PNR_DIR)/$(1).log; exit 1; }
+	@cat $(ECO_PNR_DIR)/$(1).time
+endef
+
+# The release nets that the patch reads must compute what the patch takes them for.
+$(ECO_PNR_DIR)/decode_nets.txt: eco/decode_nets.py $(ECO_GATES) $(ECO_START)
+	@mkdir -p $(ECO_PNR_DIR)
+	python3 eco/decode_nets.py --netlist $(PNR_DIR)/6_final.v --lib $(STDCELL_LIB) --check $(ECO_GATES) > $@.new \
+	    || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+$(ECO_PNR_DIR)/8_1_patch.inputs: eco/patch.tcl $(STAGE_TCL) $(ECO_GATES) $(ECO_START) $(ECO_PNR_DIR)/decode_nets.txt FORCE
+	$(call eco_inputs,$(KIT_SETTINGS) ECO_SKIP_SPARES)
+$(ECO_PNR_DIR)/8_1_patch.def: $(ECO_PNR_DIR)/8_1_patch.inputs
+	$(call eco_stage,8_1_patch,eco/patch.tcl,8_1_patch.def)
+
+$(ECO_PNR_DIR)/8_2_route.inputs: eco/route.tcl $(STAGE_TCL) $(ECO_PNR_DIR)/8_1_patch.def FORCE
+	$(call eco_inputs,$(KIT_SETTINGS) MIN_ROUTING_LAYER ECO_TOP_LAYER ECO_ROUTE_MARGIN)
+$(ECO_PNR_DIR)/8_2_route.def: $(ECO_PNR_DIR)/8_2_route.inputs
+	$(call eco_stage,8_2_route,eco/route.tcl,8_2_route.def)
+
+$(ECO_PNR_DIR)/8_3_splice.def: eco/splice.py $(ECO_PNR_DIR)/8_2_route.def
+	python3 eco/splice.py $(ECO_PNR_DIR)/8_1_patch.def $(ECO_PNR_DIR)/8_2_route.def \
+	    $(ECO_PNR_DIR)/8_1_patch_routes.txt $@.new && mv $@.new $@
+
+$(ECO_PNR_DIR)/fill_low.json: eco/fill_rules.py $(FILL_CONFIG)
+	@mkdir -p $(ECO_PNR_DIR)
+	python3 eco/fill_rules.py $(FILL_CONFIG) $@ $(ECO_FILL_LAYERS)
+
+$(ECO_PNR_DIR)/6_1_fill.inputs: eco/fill.tcl $(STAGE_TCL) $(ECO_PNR_DIR)/8_3_splice.def $(ECO_PNR_DIR)/fill_low.json FORCE
+	$(call eco_inputs,$(KIT_SETTINGS))
+$(ECO_PNR_DIR)/6_1_fill.odb: $(ECO_PNR_DIR)/6_1_fill.inputs
+	$(call eco_stage,8_4_fill,eco/fill.tcl,6_1_fill.odb)
+
+$(ECO_PNR_DIR)/6_final.inputs: flow/final.tcl $(STAGE_TCL) $(ECO_PNR_DIR)/6_1_fill.odb eco_src FORCE
+	$(call eco_inputs,$(KIT_SETTINGS) $(FINAL_SETTINGS))
+$(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_DIR)/6_final.inputs
+	$(call eco_stage,6_final,flow/final.tcl,6_final.odb)
+
+$(ECO_PNR_DIR)/6_final.gds.inputs: flow/merge_gds.py $(ECO_PNR_DIR)/6_final.odb FORCE
+	$(call eco_inputs,$(GDS_SETTINGS))
+$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.gds.inputs
+	@echo "eco: 6_final.gds"
+	@python3 flow/merge_gds.py $(ECO_PNR_DIR)/6_final.def $@ > $(ECO_PNR_DIR)/6_final_gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(ECO_PNR_DIR)/6_final_gds.log; exit 1; }
+
+.PHONY: eco_patch eco_route eco_layout eco_frozen
+eco_patch: $(ECO_PNR_DIR)/8_1_patch.def
+eco_route: $(ECO_PNR_DIR)/8_3_splice.def
+eco_layout: $(ECO_PNR_DIR)/6_final.gds
+
+# The ECO's layout against release 2.1's: nothing but Metal1 to Metal3 and their vias may change.
+eco_frozen: $(ECO_PNR_DIR)/6_final.gds
+	signoff run $(ECO_CONFIG) --only frozen --out $(BUILD_DIR)/signoff_eco_frozen

@@ -84,6 +84,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The patch is 6 gates with 20 pins and one cut pin. At most one net changes at each of those pins,
+# beside the cut pin's old net and the island's 3 tie nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 24
+
 # base layers of release 2.1
 # The change is carried by Metal1 to Metal3 with Via1 and Via2, so Via3 and every layer above it keep
 # each shape, fill included.
