@@ -125,6 +125,7 @@ $(ECO_EQ_DIR)/eqcheck.json: $(ECO_SYNTH_DIR)/scaler.v tools/eqcheck.yaml tools/r
 	    --findings $(ECO_EQ_DIR)/golden/findings.txt -o $(ECO_EQ_DIR)/golden/scaler.v $(ECO_RTL_FILES) \
 	    > $(ECO_EQ_DIR)/golden/ref.log 2>&1 || { tail -n 40 $(ECO_EQ_DIR)/golden/ref.log; exit 1; }
 	python3 tools/remove_ports.py --top scaler --port scan_out $(ECO_SYNTH_DIR)/scaler.v $(ECO_EQ_DIR)/netlist/scaler.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/stages
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(ECO_EQ_DIR)/eqcheck.yaml
 	cd "$$(realpath $(ECO_EQ_DIR))" && eqcheck --config eqcheck.yaml > eqcheck.out 2>&1 \
 	    || { tail -n 20 eqcheck.out; rm -f eqcheck.json; exit 1; }
