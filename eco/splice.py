@@ -47,6 +47,11 @@ def routing(lines, span):
     return [path.strip() for path in re.split(r'\s+NEW\s+', body)]
 
 
+def via_place(path):
+    match = re.fullmatch(r'(\w+) \( (\d+) (\d+) \) \w+', path)
+    return match.groups() if match else None
+
+
 def vias(lines):
     found = {}
     inside = False
@@ -87,8 +92,22 @@ def main():
             if routing(patched, patched_nets[name]):
                 sys.exit(f'splice: {name} is routed again whole but still has a wire')
             replaced.add(name)
-        elif not paths:
-            sys.exit(f'splice: the branch of {name} has no route')
+        else:
+            # The branch starts on the access via that the old wire already has there, which must go in
+            # only once.
+            old = routing(patched, patched_nets[name])
+            old_vias = {via_place(path): path for path in old if via_place(path)}
+            kept = []
+            for path in paths:
+                place = via_place(path)
+                if path in old:
+                    continue
+                if place in old_vias:
+                    sys.exit(f'splice: the branch of {name} puts {path} on {old_vias[place]}')
+                kept.append(path)
+            if not kept:
+                sys.exit(f'splice: the branch of {name} has no route')
+            paths = kept
         additions[name] = paths
 
     # via definitions that the new routes use
