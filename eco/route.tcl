@@ -150,8 +150,35 @@ global_route -allow_congestion -verbose
 detailed_route -output_drc $reports/8_2_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER)
 
-set violations [[$block findMarkerCategory DRC] getMarkerCount]
-puts "eco: $violations router violations"
+# Cutting the held shapes over an anchor's cell leaves small pieces, which the router reads as
+# minimum-area misses on the held net. Those shapes are whole again in the spliced DEF, so only a
+# violation on a routed net counts.
+set routed_nets [dict create]
+foreach name [dict keys $whole] {
+    dict set routed_nets $name 1
+}
+foreach name [dict keys $branches] {
+    dict set routed_nets eco_branch_$name 1
+}
+set violations 0
+set held_violations 0
+foreach marker [[$block findMarkerCategory DRC] getAllMarkers] {
+    set routed 0
+    foreach source [$marker getSources] {
+        if {[$source getObjectType] eq "dbNetObj" && [dict exists $routed_nets [$source getName]]} {
+            set routed 1
+        }
+    }
+    if {$routed} {
+        incr violations
+    } else {
+        incr held_violations
+    }
+}
+puts "eco: $violations router violations on the routed nets, $held_violations on held shapes alone"
+if {$violations > 0} {
+    error "eco: the changed nets do not route clean"
+}
 # The held shapes leave again, so that the DEF holds the routed nets' wires alone.
 foreach net [$block getNets] {
     if {[$net getSWires] ne ""} {
