@@ -182,4 +182,5 @@ include scripts/layout.mk
 include scripts/handoff.mk
 include scripts/releases.mk
 include scripts/eco.mk
+include scripts/masks.mk
 include scripts/project.mk
