@@ -1,7 +1,7 @@
 Release 2.2: ERROR for a transfer to a word where no register lives and for a write to STATUS.
-The refusal reaches only the response registers (hreadyout, hresp); data_write, data_word and hrdata
-keep release 2.1's next state. The design list points at the patched copy under build/eco/src.
-Applied with patch -p1 by make eco_src.
+A refused transfer clears data_write as an erroring one does, so the registers whose next state
+changes are hreadyout, hresp and data_write. The design list points at the patched copy under
+build/eco/src. Applied with patch -p1 by make eco_src.
 
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
@@ -38,26 +38,25 @@ Applied with patch -p1 by make eco_src.
    logic data_write;
    logic [9:0] data_word;
    logic [9:0] address_word;
-@@ -123,6 +133,11 @@
+@@ -123,6 +133,10 @@
    assign locked = commit_req | ack_sync | commit_set;
    assign error = bad_form | (hwrite & is_staged(address_word) & locked);
  
-+  // A refused transfer gets the ERROR response and nothing else: its data
-+  // phase goes on as for an accepted one, and writes nothing, since no
-+  // register decodes its word.
++  // A refused transfer gets the same ERROR response as an erroring one, and
++  // its data phase writes nothing.
 +  assign refused = !is_mapped(address_word) | (hwrite & (address_word == 10'(WORD_STATUS)));
 +
    always_ff @(posedge hclk or negedge hresetn) begin
      if (!hresetn) begin
        hreadyout <= 1'b1;
-@@ -138,6 +153,10 @@
+@@ -138,6 +152,10 @@
          hreadyout <= 1'b0;
          hresp <= 1'b1;
          data_write <= 1'b0;
 +      end else if (take & refused) begin
 +        hreadyout <= 1'b0;
 +        hresp <= 1'b1;
-+        data_write <= hwrite;
++        data_write <= 1'b0;
        end else begin
          hreadyout <= 1'b1;
          hresp <= 1'b0;
