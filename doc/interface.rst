@@ -99,9 +99,17 @@ Registers
 ---------
 
 Word registers on AHB-Lite. A transfer whose ``hsize`` is not a word (2) or
-whose ``haddr[1:0]`` is not 0 gets an ERROR response. Unmapped addresses read
-0 and ignore writes, with OKAY. Reserved bits read 0. The slave adds no wait
-states: ``hreadyout`` is high except in the first cycle of an ERROR response.
+whose ``haddr[1:0]`` is not 0 gets an ERROR response. Reserved bits read 0.
+The slave adds no wait states: ``hreadyout`` is high except in the first cycle
+of an ERROR response.
+
+From release 2.2, a transfer to an offset where no register lives (0x01C to
+0x03C, 0x080 to 0x0FC and 0x200 to 0xFFC) gets the same ERROR response, and so
+does a write to ``STATUS``. Such a transfer changes nothing. Only a transfer
+that is taken (``hsel``, ``hready`` and ``htrans[1]`` high) is refused, so an
+IDLE or BUSY transfer at these offsets gets OKAY. Release 2.1 answers unmapped
+offsets with OKAY, reads them as 0 and ignores writes to them and to
+``STATUS``.
 
 Registers marked staged are copied to the ``clk`` domain by a commit. A write
 to a staged register while ``STATUS.PENDING`` is 1 gets ERROR and is not made.
@@ -154,6 +162,8 @@ case                                          outcome
 ============================================= ===========================================================
 host write and scan-out read of one GRAM word old or new word, as the array decides; not ordered here
 write to a staged register during a commit    ERROR response, register unchanged
+unmapped offset during a commit               (from release 2.2) ERROR response, the commit goes on
+``STATUS`` write during a commit              (from release 2.2) ERROR response, the commit goes on
 ``COMMIT`` write during a commit              OKAY, no effect
 two windows covering one pixel                the enabled window of higher index
 native read and low-resolution fetch          the native read of a beat always takes its slot

@@ -1,0 +1,12 @@
+deliberate test bug: the STATUS term has lost hwrite, so reads of STATUS are refused too
+
+--- a/eco/unmapped_rtl.patch
++++ b/eco/unmapped_rtl.patch
+@@ -45,6 +45,6 @@
+ +  // A refused transfer gets the same ERROR response as an erroring one, and
+ +  // its data phase writes nothing.
+-+  assign refused = !is_mapped(address_word) | (hwrite & (address_word == 10'(WORD_STATUS)));
+++  assign refused = !is_mapped(address_word) | (address_word == 10'(WORD_STATUS));
+ +
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
