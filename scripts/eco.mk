@@ -7,8 +7,8 @@ ECO_CONFIG := signoff/scaler_eco.toml
 
 # patched copy
 # The sources of release 2.1 are copied and patched in a scratch folder, and only files whose content
-# changed are copied on, so that the stages behind them rerun by content. The RTL patch sorts ahead of
-# the bench patch.
+# changed are copied on, so that the stages behind them rerun by content. The RTL and bench patches
+# touch different files, so their order does not matter.
 .PHONY: eco_src
 eco_src:
 	@rm -rf $(ECO_DIR)/src.new
@@ -112,3 +112,40 @@ eco_layout: $(ECO_PNR_DIR)/6_final.gds
 # The ECO's layout against release 2.1's: nothing but Metal1 to Metal3 and their vias may change.
 eco_frozen: $(ECO_PNR_DIR)/6_final.gds
 	signoff run $(ECO_CONFIG) --only frozen --out $(BUILD_DIR)/signoff_eco_frozen
+
+# Slack at the response registers before and after the ECO
+.PHONY: eco_timing
+eco_timing: $(ECO_PNR_DIR)/6_final.odb
+	TIMING_DESIGN=$(PNR_DIR)/6_final.odb TIMING_SPEF=$(PNR_DIR)/6_final.spef \
+	    TIMING_REPORT=$(ECO_PNR_DIR)/reports/timing_before.rpt $(PNR) eco/timing.tcl > $(ECO_PNR_DIR)/timing_before.log 2>&1
+	env RESULTS_DIR=$(ECO_PNR_DIR) SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC) \
+	    TIMING_DESIGN=$(ECO_PNR_DIR)/6_final.odb TIMING_SPEF=$(ECO_PNR_DIR)/6_final.spef \
+	    TIMING_REPORT=$(ECO_PNR_DIR)/reports/timing_after.rpt $(PNR) eco/timing.tcl > $(ECO_PNR_DIR)/timing_after.log 2>&1
+	paste $(ECO_PNR_DIR)/reports/timing_before.rpt $(ECO_PNR_DIR)/reports/timing_after.rpt | cut -c 1-160
+
+# own checks on the ECO's layout
+# The release's checks run again with the ECO's netlist, layout, patched sources and folders of their
+# own. Only the checks' own variables are set: RTL_FILES and SDC_FILE would make the release's
+# synthesis and layout look out of date. The floorplan check keeps the release's scan database, which
+# the ECO does not change.
+ECO_RTL_FILES_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
+ECO_CHECK_SETTINGS = SIM_NETLIST=$(ECO_PNR_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/simchk BENCH_DESIGN=$(ECO_SRC)/design.json \
+    XCHECK_RTL_FILES="$(ECO_RTL_FILES_LIST)" LAYCHK_DIR=$(ECO_DIR)/laychk \
+    PLACED_DESIGN=$(ECO_PNR_DIR)/6_final.odb ROUTED_DESIGN=$(ECO_PNR_DIR)/6_final.odb \
+    ROUTED_SPEF=$(ECO_PNR_DIR)/6_final.spef FINAL_GDS=$(ECO_PNR_DIR)/6_final.gds
+
+.PHONY: eco_own_checks handoff handoff_2.1
+eco_own_checks: $(ECO_PNR_DIR)/6_final.gds eco_src
+	$(MAKE) -k bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
+	    floorplan_check $(ECO_CHECK_SETTINGS)
+	$(MAKE) handoff
+
+# handoff_2.2
+# The views of release 2.2 with its mask list, in the hand-off folder
+handoff: $(ECO_PNR_DIR)/6_final.gds mask_list
+	$(MAKE) handoff_views HANDOFF_LAYOUT=$(ECO_PNR_DIR)/6_final HANDOFF_SDC_FILE=$(ECO_SDC)
+	cp $(MASK_LIST_OUT) $(HANDOFF_DIR)/mask_list.txt
+	@echo "handoff: wrote $(HANDOFF_DIR)/mask_list.txt"
+
+handoff_2.1: $(PNR_DIR)/6_final.gds
+	$(MAKE) handoff_views HANDOFF_DIR=$(BUILD_DIR)/handoff_2.1

@@ -1,4 +1,7 @@
 # Views of the routed block for the chip
+#
+# make handoff writes the views of the current release, release 2.2 (the ECO's layout, section
+# handoff_2.2 in scripts/eco.mk), and make handoff_2.1 those of release 2.1 into a folder of their own.
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_LAYOUT ?= $(PNR_DIR)/6_final
@@ -10,7 +13,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # The views are made from the layout as it stands and never rebuild it, so the target names no layout
 # file as a prerequisite. A missing file stops it instead.
-.PHONY: handoff handoff_check
+.PHONY: handoff_views handoff_check
 
 # Each file named must exist and hold something, or the target fails.
 define handoff_written
@@ -45,12 +48,12 @@ endef
 # The read-back keeps its report and log with the views. It can also run on its own, on the views as
 # they stand.
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN_DIR=$(HANDOFF_RUN_DIR) $(PNR) flow/handoff_check.tcl
-handoff handoff_check: LAYCHK_DIR = $(HANDOFF_RUN_DIR)
+handoff_views handoff_check: LAYCHK_DIR = $(HANDOFF_RUN_DIR)
 
 handoff_check:
 	$(call run_check,handoff_check,$(HANDOFF_CHECK))
 
-handoff:
+handoff_views:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_RUN_DIR)
 

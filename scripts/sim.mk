@@ -21,12 +21,13 @@ xcheck: $(PNR_DIR)/6_final.odb
 
 # The testbench, each run of its design file, in the simulator beside the sign-off command's Verilator
 .PHONY: bench_sim
+BENCH_DESIGN ?= design.json
 bench_sim:
-	SIMULATE="$(BENCH_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh design.json $(SIM_DIR)/bench
+	SIMULATE="$(BENCH_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh $(BENCH_DESIGN) $(SIM_DIR)/bench
 
 # The testbench again from a random start state of the block, which reaches the simulation-only step
 # checks before the first reset
 .PHONY: bench_random_start
 bench_random_start:
-	SIMULATE="$(BENCH_RANDOM_START_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh design.json $(SIM_DIR)/bench_random_start
+	SIMULATE="$(BENCH_RANDOM_START_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh $(BENCH_DESIGN) $(SIM_DIR)/bench_random_start
 
