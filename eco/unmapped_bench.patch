@@ -30,7 +30,18 @@ Applied with patch -p1 by make eco_src.
      if (op.write && index < REG_WORDS && is_staged(index)) begin
        if (pending_state == SURE)
          return ERROR;
-@@ -1144,6 +1146,8 @@
+@@ -630,7 +632,9 @@
+     drive_address(0, '0);
+     other_phase <= #1 0;
+     other_ready <= #1 1;
+-    ahb_busy = 0;
++    // Cleared after the edge, so that the idle check at the edge that ends
++    // an ERROR's second cycle sees the bus as busy in every simulator.
++    ahb_busy <= #1 0;
+   endtask
+ 
+   task automatic ahb_run();
+@@ -1144,6 +1148,8 @@
            ahb_op_t op = ahb_op(r % 3 != 2, 12'(4 * (COEF + r % 16)), random32());
            if (r % 5 == 4)
              op.size = 3'd1;
@@ -39,7 +50,7 @@ Applied with patch -p1 by make eco_src.
            ahb_ops.push_back(op);
          end
          ahb_run();
-@@ -1151,7 +1155,9 @@
+@@ -1151,7 +1157,9 @@
        begin
          repeat (12) @(posedge hclk);
          bus_reset(8);
@@ -49,7 +60,7 @@ Applied with patch -p1 by make eco_src.
          ahb_ops.push_back(ahb_op(0, 12'(4 * CTRL), 0));
          ahb_ops.push_back(ahb_op(1, 12'(4 * CTRL), 1));
          ahb_ops.push_back(ahb_op(0, 12'(4 * CTRL), 0));
-@@ -1190,15 +1196,13 @@
+@@ -1190,15 +1198,13 @@
    // register file and bus
    task automatic test_ahb();
      bit [31:0] values [REG_WORDS];
@@ -68,7 +79,7 @@ Applied with patch -p1 by make eco_src.
  
      // every staged register, back to back
      for (int index = 0; index < REG_WORDS; index++) begin
-@@ -1207,10 +1211,59 @@
+@@ -1207,10 +1213,59 @@
          ahb_ops.push_back(ahb_op(1, 12'(4 * index), values[index]));
      end
      ahb_run();
@@ -128,7 +139,7 @@ Applied with patch -p1 by make eco_src.
      // CTRL bits, read right behind the write and again from the flops
      for (int value = 0; value < 8; value++) begin
        ahb_ops.push_back(ahb_op(1, 12'(4 * CTRL), {value[2] ? 29'h1fff_ffff : 29'd0, value[2:0]}));
-@@ -1270,6 +1323,11 @@
+@@ -1270,6 +1325,11 @@
      ahb_ops.push_back(ahb_op(1, 12'(4 * COMMIT), 1));
      ahb_ops.push_back(ahb_op(1, 12'(4 * STATUS), 0));
      ahb_ops.push_back(ahb_op(0, 12'(4 * STATUS), 0));
@@ -140,7 +151,7 @@ Applied with patch -p1 by make eco_src.
      ahb_ops.push_back(ahb_op(1, 12'(4 * EDGE), 3));
      ahb_ops.push_back(ahb_op(0, 12'(4 * EDGE), 0));
      ahb_ops.push_back(ahb_op(0, 12'(4 * CTRL), 0));
-@@ -1466,6 +1524,13 @@
+@@ -1466,6 +1526,13 @@
          read_status();
          if (!status_read[2])
            fail("STATUS.SCANNING low during a frame");
