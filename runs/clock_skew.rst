@@ -238,7 +238,9 @@ W6      0.139      0.092      86.5   13.9     +0.823  +0.061  0.064
 The repair stage took 0.146 ns of skew and 2.2 mW of tree power off W4's
 routed tree. On W4, ``make clock_skew`` read 0.017 ns more than sign-off at
 the slow corner (0.302 against 0.285), where on W0 and W6 the two were within
-2.5 ps. The difference was not traced further. Runs W1 to W3 and W5 were
+2.5 ps. The difference comes from the flow's extraction, which gives the
+small clock nets of a few weak branches more capacitance than sign-off's
+(section Own check against sign-off on W4, below). Runs W1 to W3 and W5 were
 read with ``make clock_skew`` alone and their layouts were not kept, so they
 have no sign-off figures; each read over the goal.
 
@@ -291,3 +293,129 @@ three and four threads):
 0.1387 ns at slow in both modes, 0.0940 at typical and 0.0922 at fast; power
 86.5 mW (clock 13.9 mW); setup slack +0.823 ns; hold slack +0.061 ns; port
 skew 0.064 ns; clock latency 2.53 ns; largest clock slew 69 ps.
+
+Own check against sign-off on W4
+--------------------------------
+
+The 0.017 ns that ``make clock_skew`` read over sign-off on W4 comes from the
+parasitics. The check read the final stage's SPEF, which the router extracts,
+while sign-off extracts the final DEF again in OpenROAD. Both readings count
+the same 14,021 ``clk`` register pins (14,085 in the shift mode), take the
+same rising edge midway between early and late arrival under the same 5%
+derates, and have the same two registers at the ends of the skew. Only the
+arrivals differ, and they differ by branch.
+
+Register by register at the slow corner, the own check read W4's pins from
+3.2 ps earlier to 16.6 ps later than sign-off (median 5.6 ps later). The
+latest register, ``u_host_fmt.head_valid``, came out 15.3 ps late and the
+earliest, ``u_reset_sync.in_reset[0]``, 1.8 ps early, which adds up to the
+0.017 ns. W6 has the same spread (3.3 ps earlier to 21.8 ps later), but its
+largest gaps sit on ``u_fetch_sched.a_cover``, away from the ends, and its two
+ends were 8.2 and 6.6 ps late, so the skew agreed within 1.5 ps. The agreement
+on W6, and probably on W0, was therefore a matter of which branches lay at the
+ends.
+
+From the sink rows of W4 at the slow corner in the function mode
+(``build/laychk/clock_skew_func_slow.tsv`` against
+``build/so_clocks/timing/func/slow_1p08V_125C/sta.tsv``)::
+
+    sink  func  slow  clk  u_reset_sync.in_reset[0]$_DFF_P_/CLK        2.114827
+    sink  func  slow  clk  u_host_fmt.head_valid$_DFFE_PP0P_/CLK       2.4169925
+    sink  clk  u_reset_sync.in_reset[0]$_DFF_P_/CLK        2.116636
+    sink  clk  u_host_fmt.head_valid$_DFFE_PP0P_/CLK       2.401728
+
+To separate the parasitics from the way the arrivals are read, one session of
+the router loaded W4's final database, the slow libraries and the function
+SDC, and read either the final stage's slow SPEF or sign-off's. With
+sign-off's SPEF the router gave 2.4015 ns at ``head_valid`` and 2.1164 ns at
+``in_reset[0]``, within 0.2 ps of sign-off's figures. So the sinks, edges,
+derates and clock reconvergence play no part here. Past the last buffer that
+the two ends share, the gap grows by 12.6 ps along the ``head_valid`` branch.
+About half of that comes at two weak tree cells and the stage after them, a
+``sg13g2_buf_1`` (``clkbuf_13_11_0_clk``) and a ``sg13g2_buf_2``
+(``clkbuf_leaf_191_clk``):
+
+=================================== ========== ========== ========
+pin (midway rise, ns)               final SPEF sign-off   diff ps
+=================================== ========== ========== ========
+``clkbuf_4_0_0_clk/X`` (shared)     0.4825     0.4796     +2.9
+``clkbuf_13_11_0_clk/A``            1.7315     1.7241     +7.3
+``clkbuf_13_11_0_clk/X``            1.9229     1.9126     +10.3
+``clkbuf_14_11__f_clk/X``           2.1070     2.0949     +12.1
+``clkbuf_leaf_191_clk/X``           2.4161     2.4007     +15.4
+``u_host_fmt.head_valid/CLK``       2.4170     2.4015     +15.5
+``clkbuf_7_2_0_clk/X``              1.0334     1.0324     +0.9
+``clkbuf_leaf_118_clk/X``           2.1145     2.1161     -1.6
+``u_reset_sync.in_reset[0]/CLK``    2.1148     2.1164     -1.5
+=================================== ========== ========== ========
+
+The ``buf_1`` drives a short net to the next buffer, ``clknet_13_11_0_clk``,
+which the two extractions give 3.91 and 3.42 fF (both files carry
+``*C_UNIT 1.12 PF``)::
+
+    build/pnr/6_final_slow.spef                   *D_NET *105226 0.00390763
+    build/so_clocks/parasitics/slow_1p08V_125C.spef  *D_NET *75459 0.00342053
+
+This is the difference between the two extractions that tools/README.rst
+records (2.6% more capacitance in the router's, mostly on small nets). On W4
+all nets together carry 2.3% more in the router's SPEF. The 3,054 clock nets
+under 20 fF carry a median 9.8% more (up to twice as much), and the 143 over
+50 fF only 0.4% more. A branch whose small nets are driven by weak cells
+therefore comes out late in the own check.
+
+Readings on both layouts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Skew in ns from ``make clock_skew_table CLOCK_SKEW_SIGNOFF=...`` on each
+layout. The function and shift modes read the same in every row.
+
+====== ====== ===== ========== ==========
+layout corner clock own check  sign-off
+====== ====== ===== ========== ==========
+W6     slow   clk   0.1372     0.1387
+W6     slow   hclk  0.0680     0.0727
+W6     typ    clk   0.0960     0.0940
+W6     typ    hclk  0.0573     0.0589
+W6     fast   clk   0.0891     0.0922
+W6     fast   hclk  0.0512     0.0524
+W4     slow   clk   0.3022     0.2851
+W4     slow   hclk  0.1053     0.1036
+W4     typ    clk   0.2343     0.2269
+W4     typ    hclk  0.0730     0.0712
+W4     fast   clk   0.1864     0.1824
+W4     fast   hclk  0.0575     0.0572
+====== ====== ===== ========== ==========
+
+The own check keeps reading the flow's own extraction, which is what the
+flow's stages optimize, so on any layout it can differ from sign-off by the
+few picoseconds that the weakest branches at the ends of the skew gather.
+Read with sign-off's SPEF in place of the final stage's, every ``clk``
+register pin at the slow corner came within 1.4 ps of sign-off on both
+layouts, and every row above within 0.5 ps. Sign-off's clocks check stays
+the figure of record.
+
+Runs
+~~~~
+
+All on 26 December 2026 (UTC), from commit 5394707, in a build folder of
+its own.
+
+===== ============================================================ =============
+time  command                                                      result
+===== ============================================================ =============
+20:47 ``make gds``                                                 W6, DEF md5
+                                                                   754f12d4...
+20:54 ``make clock_skew``                                          0.1372 ns
+20:54 ``signoff run signoff/scaler.toml --only clocks``            0.1387 ns,
+      ``--out build/so_clocks`` (437 s)                            clocks pass
+21:02 ``5_2_route.odb`` copied over ``5_3_clock.odb``, then        W4, DEF md5
+      ``make gds -o build/pnr/5_3_clock.odb``                      828dcda1...
+21:04 ``make clock_skew``                                          0.3022 ns
+21:04 ``signoff run signoff/scaler.toml --only clocks``            0.2851 ns,
+      ``--out build/so_clocks`` (508 s)                            clocks pass
+===== ============================================================ =============
+
+Both final DEFs came out as recorded for W6 (run R6) and W4. W0 was not
+rebuilt, so its 2.5 ps agreement was not traced. The comparison with
+sign-off's SPEF was made in one session of the router loading W4's and W6's
+final databases, and is not a make target.
