@@ -4,6 +4,29 @@ Integration notes
 These notes are for the chip team that places the scaler next to the GRAM
 array, the DSI receiver, the timing controller and the source drivers.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with a metal-only ECO: a transfer to an offset
+where no register lives, or a write to ``STATUS``, now gets the two-cycle
+ERROR response instead of OKAY (interface specification, Registers). Six
+spare gates of one island make the change, and only Metal2, Via1, Via2 and
+Metal3 differ from release 2.1 (section Spare cells, and the mask list below).
+The base layers, the clock tree, the grid, the pins and every layer from Via3
+up are release 2.1's, which the ECO's sign-off configuration checks against
+release 2.1's final DEF.
+
+For the chip:
+
+* A driver that reads or writes an unmapped offset now sees ERROR on the
+  bus. Software that relied on unmapped offsets reading 0 must change.
+* The masks to remake are Metal2, Via1, Via2 and Metal3. ``make handoff``
+  writes ``mask_list.txt`` with the views, from ``make mask_list``, which
+  XORs the two GDS files layer by layer.
+* The netlist, the parasitics and the timing views change only in the
+  slave's response logic; take them from ``make handoff``. The clock
+  insertion and skew are release 2.1's.
+
 Release 2.1
 -----------
 
@@ -198,6 +221,41 @@ registers around it where the new register needs one. The flop keeps its
 scan input, scan enable and place in its chain, so full scan still holds.
 The ECO script must clear dont_touch on the cells and nets it edits. Only the
 routing layers change.
+
+Release 2.2 used six spare gates of island 17 for its metal-only ECO (ERROR
+for unmapped words and ``STATUS`` writes, runs/eco_unmapped.rst). Positions
+are the cells' origins in the final layout:
+
+======================= ================== ============== ==============================
+spare                   cell               x, y (um)      function in release 2.2
+======================= ================== ============== ==============================
+``spare_17_4_nor2_1``   ``sg13g2_nor2_1``  573.60, 918.54 word below 16
+``spare_17_2_nand2_1``  ``sg13g2_nand2_1`` 568.80, 926.10 word above 3
+``spare_17_7_a21oi_1``  ``sg13g2_a21oi_1`` 564.00, 926.10 neither COMMIT nor a STATUS read
+``spare_17_8_o21ai_1``  ``sg13g2_o21ai_1`` 566.40, 926.10 transfer accepted
+``spare_17_1_inv_1``    ``sg13g2_inv_1``   576.48, 926.10 no error
+``spare_17_3_nand2_1``  ``sg13g2_nand2_1`` 571.68, 918.54 error or refused, into the
+                                                          response registers' nand2
+======================= ================== ============== ==============================
+
+What remains for a later change:
+
+============ ===================================================================
+islands      spares left
+============ ===================================================================
+00 to 16,    every gate and flop of the island (2 ``inv_1``, 2 ``nand2_1``,
+18 to 31     2 ``nor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``,
+             ``buf_4`` and 2 scan flops)
+17           ``spare_17_5_nor2_1``, ``spare_17_6_mux2_1``, ``spare_17_9_xor2_1``,
+             ``spare_17_10_buf_4`` and the two scan flops; ``spare_17_0_inv_1``
+             is placed but its output pin lies under release 2.1's Metal2 wires
+             and has no access point for the router
+============ ===================================================================
+
+The ECO's inputs were release 2.1's own address decodes, tapped at a cell
+pin on Metal1 with their old wire kept, so the wires above Metal3 of the
+tapped nets stayed as they were. The recipe for a spare flop above has not
+been used by any ECO yet, so it is untried.
 
 Neighbours
 ----------
