@@ -149,3 +149,18 @@ handoff: $(ECO_PNR_DIR)/6_final.gds mask_list
 
 handoff_2.1: $(PNR_DIR)/6_final.gds
 	$(MAKE) handoff_views HANDOFF_DIR=$(BUILD_DIR)/handoff_2.1
+
+# Pictures of release 2.2: the whole block for the README, and the area of the change with the
+# changed nets highlighted (the display controls need the GUI, which runs offscreen).
+.PHONY: eco_picture
+eco_picture: $(ECO_PNR_DIR)/6_final.odb eco/image.tcl
+	IMAGE_DEF=$(ECO_PNR_DIR)/6_final.def IMAGE_FILE=$(ECO_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(ECO_DIR)/final_image.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/final_image.log; exit 1; }
+	convert $(ECO_DIR)/final.png -resize 720x -colors 64 PNG8:runs/layout.png
+	IMAGE_DEF=$(ECO_PNR_DIR)/6_final.def IMAGE_FILE=$(ECO_DIR)/change.png \
+	    IMAGE_AREA="$$(cat $(ECO_PNR_DIR)/8_2_route_area.txt)" \
+	    IMAGE_NETS="$$(awk 'NR > 1 {print $$1}' $(ECO_PNR_DIR)/8_1_patch_nets.tsv)" QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit eco/image.tcl > $(ECO_DIR)/change_image.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/change_image.log; exit 1; }
+	convert $(ECO_DIR)/change.png -resize 720x -colors 64 PNG8:runs/eco_unmapped.png
