@@ -323,3 +323,95 @@ Each finding has a fix and a test or run.
      - The run started on a copy of run W6's DEF and GDS, the layout that
        the release run rebuilds.
      - runs/release_2.1.rst, section Extra DRC rules.
+
+Release 2.1 review
+------------------
+
+Release 2.1 was reviewed after hand-off. Release 2.2 answers its two
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``make clock_skew`` read 0.017 ns over sign-off on run W4, and the
+       difference was not traced.
+     - low
+     - Traced to the parasitics. The own check reads the flow's extraction,
+       which gives the small clock nets of some weak branches more
+       capacitance than sign-off's. With sign-off's SPEF every ``clk``
+       register pin came within 1.4 ps. The check keeps the flow's
+       extraction, and sign-off's clocks check stays the figure of record.
+     - runs/clock_skew.rst, section Own check against sign-off on W4 (W4
+       and W6 rebuilt and read both ways).
+   * - M2
+     - The integration notes' recipe for a spare flop has never been used.
+     - low
+     - Release 2.2's ECO needed no flop, so the recipe is still untried,
+       and the notes say so beside the list of spares used and left.
+     - doc/integration.rst, section Spare cells.
+
+Release 2.2 plan review
+-----------------------
+
+The plan for release 2.2's metal-only ECO was reviewed before the work
+began. Each finding has a fix and a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A tapped net's wire above Metal3 is lost when the net is rerouted
+       whole.
+     - high
+     - Only a cut net or a tie net is rerouted whole, and the patch stage
+       stops if such a net has wire above Metal3. A tapped net keeps its
+       old wire and gets a branch from its nearest old pin, routed in a
+       session where every other wire is held as special shapes.
+     - Sign-off's frozen check with ``layers`` from Via3 to TopMetal2 and
+       ``base_layers`` (15 of 15 items, 0 changes); ``make mask_list``
+       (only Metal2, Via1, Via2 and Metal3 differ).
+   * - N2
+     - Fill is on every layer of the start database.
+     - medium
+     - Fill on Metal1 to Metal3 is taken out over the area of the change
+       only, and made again there with the fill rules of those three
+       layers. Fill above stays as it is.
+     - The frozen check on the filled DEF (in CI too), sign-off's drc and
+       lvs on the ECO's GDS, the mask list.
+   * - N3
+     - ``data_write``'s next state changes with ``error``.
+     - medium
+     - The patch feeds ``error | refused`` into the gate whose output
+       ``hreadyout``, ``hresp`` and ``data_write`` all read, so the RTL
+       patch clears ``data_write`` on a refused transfer. A first RTL
+       patch that left it set failed sign-off's equiv on exactly that
+       register.
+     - Sign-off's equiv (15,858 registers) and rtl checks, ``make
+       eco_equiv`` and ``make eco_equiv_final``.
+   * - N4
+     - Random mutants may miss the new decode.
+     - medium
+     - Eight ``[[fault]]`` patches in the ECO's sign-off configuration:
+       each range edge moved by one word (6/7, 15/16, 31/32, 63/64,
+       127/128) and word 1023 accepted, the ``STATUS`` term without
+       ``hwrite``, and the ``STATUS`` term dropped.
+     - Sign-off's faults check, 8 of 8 caught by the bench.
+   * - N5
+     - CI time grows with the ECO's checks.
+     - low
+     - The ECO's function checks need only the sources and run beside the
+       layout chain, two jobs at a time.
+     - The clean-clone CI time in runs/release_2.2.rst.

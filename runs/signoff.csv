@@ -19,17 +19,17 @@ scaler,wire_length_um,7.65433e+06
 scaler_eco,bench_cycles,9913
 scaler_eco,bench_latency_cycles,10
 scaler_eco,bench_pixels_per_cycle,4
-scaler_eco,cell_area_um2,1.93029e+06
+scaler_eco,cell_area_um2,1.90037e+06
 scaler_eco,core_area_um2,4.26259e+06
 scaler_eco,die_area_um2,4.39123e+06
-scaler_eco,excepted_endpoints,3574
-scaler_eco,exceptions,13
-scaler_eco,hold_slack_ns,0.079414
+scaler_eco,excepted_endpoints,19157
+scaler_eco,exceptions,14
+scaler_eco,hold_slack_ns,0.06137
 scaler_eco,max_delays_ns,8
 scaler_eco,period_ns,8
-scaler_eco,power_mw,114.277
-scaler_eco,setup_slack_ns,0.313338
-scaler_eco,synth_cells,92789
+scaler_eco,power_mw,86.5274
+scaler_eco,setup_slack_ns,0.823317
+scaler_eco,synth_cells,92761
 scaler_eco,throughput_mpixel_s,500
-scaler_eco,timed_endpoints,75735
-scaler_eco,wire_length_um,7.31265e+06
+scaler_eco,timed_endpoints,76071
+scaler_eco,wire_length_um,7.6562e+06
