@@ -10,17 +10,17 @@ ECO_CONFIG := signoff/scaler_eco.toml
 # changed are copied on, so that the stages behind them rerun by content. The RTL and bench patches
 # touch different files, so their order does not matter.
 .PHONY: eco_src
+# The scratch folder is the make process's own, since CI may patch from two jobs.
 eco_src:
-	@rm -rf $(ECO_DIR)/src.new
-	@mkdir -p $(ECO_DIR)/src.new
-	@cp -r rtl model tb constraints design.json $(ECO_DIR)/src.new/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(ECO_DIR)/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@find $(ECO_DIR)/src.new -name '*.orig' -delete
-	@mkdir -p $(ECO_SRC)
-	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	@rm -rf $(ECO_DIR)/src.new
+	@scratch=$(ECO_DIR)/src.new.$$$$; rm -rf $$scratch; mkdir -p $$scratch; \
+	cp -r rtl model tb constraints design.json $$scratch/; \
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $$scratch < $$patch || { echo "eco: $$patch does not apply"; rm -rf $$scratch; exit 1; }; \
+	done; \
+	find $$scratch -name '*.orig' -delete; \
+	mkdir -p $(ECO_SRC); \
+	rsync -rc --delete $$scratch/ $(ECO_SRC)/; \
+	rm -rf $$scratch
 	@echo "eco: $(ECO_SRC) patched with $(ECO_PATCHES)"
 
 # Bench, coverage, mutants and the ECO's own faults need only the sources.

@@ -17,14 +17,16 @@ ci_layout: $(PNR_DIR)/6_final.gds
 early_synth: $(SYNTH_DIR)/scaler.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/scaler.v --out $(BUILD_DIR)/signoff_early_synth
 
-# The checks that need only the sources run beside the layout chain, two jobs at a time.
+# The checks that need only the sources run beside the layout chain, each list in its order.
 ci:
 	$(MAKE) -j2 ci_sources ci_chain
 
 .PHONY: ci_sources ci_chain
-ci_sources: ci_function eco_function bench_random_start
+ci_sources:
+	$(MAKE) -j1 ci_function eco_function bench_random_start
 
-ci_chain: equiv early_place floorplan_check ci_layout equiv_final eco_frozen
+ci_chain:
+	$(MAKE) -j1 equiv early_place floorplan_check ci_layout equiv_final eco_frozen
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
 own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
