@@ -8,9 +8,9 @@ ECO_CONFIG := signoff/scaler_eco.toml
 # patched copy
 # The sources of release 2.1 are copied and patched in a scratch folder, and only files whose content
 # changed are copied on, so that the stages behind them rerun by content. The RTL and bench patches
-# touch different files, so their order does not matter.
+# touch different files, so their order does not matter. The scratch folder is the make process's
+# own, since CI may patch from two jobs at once.
 .PHONY: eco_src
-# The scratch folder is the make process's own, since CI may patch from two jobs.
 eco_src:
 	@scratch=$(ECO_DIR)/src.new.$$$$; rm -rf $$scratch; mkdir -p $$scratch; \
 	cp -r rtl model tb constraints design.json $$scratch/; \
@@ -23,7 +23,7 @@ eco_src:
 	rm -rf $$scratch
 	@echo "eco: $(ECO_SRC) patched with $(ECO_PATCHES)"
 
-# Bench, coverage, mutants and the ECO's own faults need only the sources.
+# Bench, coverage and mutants need only the sources. The ECO's faults run in the whole sign-off.
 .PHONY: eco_function
 eco_function: eco_src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_eco_function
