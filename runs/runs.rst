@@ -51,6 +51,10 @@ W4   16:35 W2, a cell every 600 um        GDS, skew     --       --     --     -
 W5   16:42 W2, routed-tree repair         GDS, skew     --       --     --     --       --  --          clock_skew
 W6   16:57 W4, repair stage (0bc8bf2)     GDS, power    +0.823   0      0.061  --       0   --          clock_skew
 R6   17:49 commit c91d294, clean checkout sign-off      +0.823   0      0.061  --       0   2.80        release_2.1
+E3   21:00 R6's layout, ECO at fd22742    ECO GDS       --       --     --     --       7   2.80        eco_unmapped
+E4   21:18 E3, splice fix 2c5f580         ECO GDS       --       --     --     --       0   2.80        eco_unmapped
+S3   21:26 E4 layout                      ECO sign-off  +0.823   0      0.061  --       0   2.80        eco_unmapped
+R7   22:19 commit 6418673, clean checkout ECO sign-off  +0.823   0      0.061  --       0   2.80        release_2.2
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -88,6 +92,15 @@ one that release 2.1 ships, built again by ``make gds`` at 0bc8bf2 with the
 same DEF (runs/clock_skew.rst). R6 is the release run of 2.1: ``make
 signoff`` from a clean checkout, whole and with ``--release``, which built
 W6's DEF again.
+
+E3 and E4 are release 2.2's metal-only ECO on release 2.1's final database
+in the main build (``make eco_layout``). Their DRC column is sign-off's
+routing check: E3's seven violations were duplicate Via1 cuts at the
+branches' anchor pins, which the splice fix removed. S3 is ``signoff run
+--only`` on E4's layout, whose equiv check failed on ``data_write`` until the
+RTL patch cleared it on a refused transfer (e449025). R7 is the release run
+of 2.2: ``make signoff`` from a clean checkout, which built release 2.1, the
+ECO and the ECO's whole sign-off with ``--release``.
 
 K0 to K3 lay out the release 2.0 RTL, K0 with the flow as it was and K1 to
 K3 with the corner parasitics added step by step. Their figures are

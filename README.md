@@ -9,16 +9,19 @@ drives the source-driver bus with four pixels per cycle, 10 cycles after each
 line start. A `CTRL.BLANK` bit sends black beats while the line timing runs
 on.
 
-<img src="runs/layout.png" alt="routed layout of release 2.1" width="480">
+<img src="runs/layout.png" alt="routed layout of release 2.2" width="480">
 
-Release 2.1 is release 2.0 with its clock tree closed. Clock gates whose
-flops lay far apart are split into copies by place, the tree builder puts a
-cell at least every 600 um, and a stage after detailed routing evens out the
-routed tree on extracted wires. The skew at the flops falls from 0.506 to
-0.139 ns. The function, the 10-cycle latency, the lane gating, the spare
-cells, the outline, the pins and their order are release 2.0's.
+Release 2.2 is release 2.1 with a metal-only ECO. A transfer to an offset of
+the register space where no register lives, or a write to the read-only
+`STATUS`, now gets the two-cycle ERROR response instead of OKAY. Six spare
+gates of one island near the register slave make the change, wired on Metal2
+and Metal3. Every cell, the clock tree, the grid, the fill above Metal3, the
+pins and every layer from Via3 up are release 2.1's, and only the Metal2,
+Via1, Via2 and Metal3 masks change ([runs/eco_unmapped.rst](runs/eco_unmapped.rst)).
+The RTL, model and testbench changes are patches in `eco/` that make applies
+to a copy, so the main flow still builds release 2.1 byte for byte.
 
-Release 2.1 is signed off. Run R6, a whole `make signoff` from a clean checkout of commit c91d294 (1 h 44 min), ended in **SIGNOFF PASS** with `--release` (31 checks passed; rebuilt, levels and faults not applicable) and passed every own check. Clock skew is 0.139 ns against at most 0.20, power 86.5 mW against at most 92.0, setup slack +0.823 ns against at least +0.30, and the outline, pins and pin order of release 2.0 pass the frozen check. Later commits change documents, the extra-DRC record and a label of `make power_groups` only; the layout is unchanged.
+Release 2.2 is signed off. Run R7, a whole `make signoff` from a clean checkout of commit 6418673 (2 h 5 min), built release 2.1 with the final DEF of run R6, built the ECO on it, and ended in **SIGNOFF PASS** with `--release` on the ECO's configuration (32 checks passed; rebuilt and levels not applicable), with the frozen check and the goals passing and every own check passing. Clock skew is 0.139 ns against at most 0.20, power 86.5 mW against at most 92.0 and setup slack +0.823 ns against at least +0.30, as in release 2.1. Later commits change documents only.
 
 ## Releases
 
@@ -27,43 +30,45 @@ Release 2.1 is signed off. Run R6, a whole `make signoff` from a clean checkout 
 | 1.0 | the block, 92,833 synthesized cells | f012ada | run R3, SIGNOFF PASS | `make release_1.0` |
 | 1.1 | `CTRL.BLANK` as a functional ECO on 1.0's routed database | bba82a2 | run R4, SIGNOFF PASS | `make release_1.1` |
 | 2.0 | power respin, spare cells | e18e053 | run R5, SIGNOFF FAIL on the clock-skew goal alone | `make release_2.0` |
-| 2.1 | 2.0 with the clock tree closed | c91d294 | run R6, SIGNOFF PASS | `make signoff` |
+| 2.1 | 2.0 with the clock tree closed | c91d294 | run R6, SIGNOFF PASS | `make gds` (the main flow) |
+| 2.2 | ERROR for unmapped offsets and `STATUS` writes, as a metal-only ECO on 2.1 | 6418673 | run R7, SIGNOFF PASS | `make eco_layout`, and `make signoff` for the whole run |
 
 `make release_1.0`, `make release_1.1` and `make release_2.0` take the files
 of the release's commit into `build/releases` and run its own make command
 there. Release 1.1's final DEF comes out byte for byte as in run R4 (md5
 `880646d957f4702935132738b700c493`) and release 2.0's as in run R5 (md5
-`7a15b072b15a51a150b133377fc70fb2`).
+`7a15b072b15a51a150b133377fc70fb2`). The main flow builds release 2.1 as in
+run R6 (md5 `754f12d451141f1978e0bc676c11975e`), which `make signoff`
+checks, and the ECO builds release 2.2 on it (md5 `a052494e6d4188134e316d9506cf9caa`).
 
 ## Targets and results
 
-Release 2.1's figures are from run R6 (`make signoff` from a clean checkout
-of commit c91d294), release 2.0's from run R5
-([runs/release_2.1.rst](runs/release_2.1.rst),
-[runs/release_2.0.rst](runs/release_2.0.rst),
-[runs/clock_skew.rst](runs/clock_skew.rst)).
+Release 2.2's figures are from run R7 (`make signoff` from a clean checkout
+of commit 6418673), release 2.1's from run R6
+([runs/release_2.2.rst](runs/release_2.2.rst),
+[runs/release_2.1.rst](runs/release_2.1.rst),
+[runs/eco_unmapped.rst](runs/eco_unmapped.rst)).
 
-| target | required | release 2.1 | release 2.0 | source |
+| target | required | release 2.2 | release 2.1 | source |
 | --- | --- | --- | --- | --- |
-| clock skew | at most 0.20 ns at the flops, every clock, mode and corner | 0.139 ns (slow; 0.094 typical, 0.092 fast) | 0.506 ns | sign-off clocks, goal |
-| power | at most 92.0 mW on the sign-off workload (2.0 plus 3.5% for the tree) | 86.5 mW | 88.8 mW | sign-off power, goal |
-| main clock | 125 MHz at slow, 1.08 V, 125 C, 0.24 ns setup uncertainty, 5% OCV; setup slack at least +0.30 ns | +0.823 ns | +0.809 ns | sign-off slack, goal |
-| hold | both corners, 0.05 ns uncertainty | +0.061 ns | +0.080 ns | sign-off slack |
-| hold cells | not above release 2.0's 2,315 | 782 | 2,315 | final DEF |
-| port skew | within the limits of each mode | 0.064 ns | 0.200 ns | sign-off clocks |
-| fabric clock and scan shift | 50 MHz, and 25 MHz on both clocks | met in both modes at every corner | met | sign-off slack |
-| throughput | 500 Mpixel/s | 4.000 pixels a cycle, 500 Mpixel/s | the same | bench `+test=workload` |
-| latency | at most 13 cycles, one fixed value | 10 cycles on every line | 10 | sign-off bench and gatesim |
-| lane stage balance | no stage over 1.2 ns above the tightest | spread 0.763 ns | 0.720 ns | `make stage_slack` |
-| outline and pins | release 2.0's outline, pins and pin order (release 1.1's) | kept ([frozen] against 2.0's final DEF) | kept | sign-off frozen, `make pin_table` |
-| utilization | 62% as placed, scan flops counted | 65.71% routed (62.02% at the freeze) | 62.02% at the freeze, 66.15% routed | sign-off placement |
-| spare cells | about 0.5% of the standard cells | 32 islands, 64 spare scan flops in the chains, behind 12 gate copies | 32 islands | spare stage log |
-| routing | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | 7.65 m of wire, 0 router violations, no TopMetal2 shape | 7.66 m | sign-off routing, `make tm2_check` |
-| static IR drop | at most 3% a rail | 0.63% on VDD, 0.38% on VSS | 0.61% / 0.38% | sign-off ir |
-| DRC and LVS | clean, no waiver | clean on the kit's main rules, 0 violations; LVS clean; the extra rules clean in a separate run, where density fails on the block alone (see Open) | clean on the main rules | sign-off drc and lvs |
-| scan | full scan, clock gating throughout | 15,922 (64 of them spares) scan flops in 32 chains shifted end to end | the same | `make scan_shift` |
-| bench | self-checking, coverage and mutants | 12 runs pass; 99.8% lines, 99.4% branches; mutants 100% and 95% on control | 12 runs; 99.8% / 99.4%; 100% and 95% | sign-off bench, coverage, mutants |
-| equivalence | final netlist equal to the RTL | proved (sign-off equiv, `make equiv equiv_final`) | proved | `make equiv equiv_final`, sign-off equiv |
+| clock skew | at most 0.20 ns at the flops, every clock, mode and corner | 0.139 ns (slow; own check 0.096 typical, 0.089 fast) | 0.139 ns (0.094 typical, 0.092 fast) | sign-off clocks, goal |
+| power | at most 92.0 mW on the sign-off workload | 86.5 mW | 86.5 mW | sign-off power, goal |
+| main clock | 125 MHz at slow, 1.08 V, 125 C, 0.24 ns setup uncertainty, 5% OCV; setup slack at least +0.30 ns | +0.823 ns | +0.823 ns | sign-off slack, goal |
+| hold | both corners, 0.05 ns uncertainty | +0.061 ns | +0.061 ns | sign-off slack |
+| fabric clock and scan shift | 50 MHz, and 25 MHz on both clocks | met in both modes at every corner; the response registers keep 6.21 ns of setup slack at slow (8.56 before) | met | sign-off slack, `make eco_timing` |
+| register map | ERROR for unmapped offsets and `STATUS` writes, nothing else changed | every range edge, `STATUS` writes, the two-cycle form, read-back and refusals during a commit pass in the bench; 8 of 8 planted faults in the new decode caught | OKAY and read 0 | sign-off bench, gatesim, faults |
+| metal-only change | no cell added, removed, resized or moved; Via3 and above unchanged | 0 cells added, removed, resized or moved; base layers, clock tree, pins, outline and every layer from Via3 up unchanged; 18 nets rerouted against at most 24 | a full-layer release | sign-off frozen, goals |
+| masks | only Metal1 to Metal3 and their vias may change | Metal2, Via1, Via2 and Metal3 differ; 34 other layers and datatypes the same | | `make mask_list` |
+| throughput and latency | 500 Mpixel/s; at most 13 cycles, one fixed value | 4.000 pixels a cycle, 10 cycles on every line | the same | sign-off bench and gatesim |
+| lane stage balance | no stage over 1.2 ns above the tightest | spread 0.765 ns | 0.763 ns | `make stage_slack` |
+| utilization | 62% as placed, scan flops counted | 65.71% routed (62.02% at the freeze) | the same | sign-off placement |
+| spare cells | about 0.5% of the standard cells | 6 gates of island 17 used; 31 islands whole | 32 islands | [doc/integration.rst](doc/integration.rst) |
+| routing | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | 7.66 m of wire, 0 router violations, no TopMetal2 shape; 2.0 mm new on Metal2 and Metal3 | 7.65 m | sign-off routing, `make tm2_check` |
+| static IR drop | at most 3% a rail | 0.63% on VDD, 0.38% on VSS | 0.63% / 0.38% | sign-off ir |
+| DRC and LVS | clean, no waiver | clean on the kit's main rules; LVS clean | clean on the main rules, extra rules in a separate run | sign-off drc and lvs |
+| scan | full scan, clock gating throughout | 15,922 scan flops in 32 chains shifted end to end, chains unchanged | the same | `make scan_shift` |
+| bench | self-checking, coverage and mutants | 12 runs pass, the new register tests among them; 99.8% lines, 99.5% branches; mutants 100% and 95% on control | 12 runs; 99.8% / 99.4%; 100% and 95% | sign-off bench, coverage, mutants |
+| equivalence | final netlist equal to the RTL | proved against the resynthesized patched RTL (sign-off equiv, `make eco_equiv eco_equiv_final`) and sign-off's rtl check | proved | sign-off equiv and rtl, eqcheck |
 
 ## Power by group
 
@@ -82,6 +87,8 @@ power check, on the layout that run R6 rebuilt byte for byte).
 | clock gates | 0.3 | 0.3 | 0.6 | 152 | 153 | 288 |
 | total | 114.3 | 88.8 | 86.5 | | | |
 
+Release 2.2 draws the same power as release 2.1 to within 0.01 mW (86.53 mW
+in run R7), since six small gates and 2 mm of new wire are all it adds.
 Release 2.0's lanes' flops fell by 36% with the native share of the
 workload's beats ([runs/lever_lanes.rst](runs/lever_lanes.rst)). Release
 2.1's tree spends 0.3 mW more on its 135 gate copies and 2.4 mW less on
@@ -92,29 +99,36 @@ parasitic corners in [runs/parasitic_corners.rst](runs/parasitic_corners.rst).
 
 ## Open
 
-- The kit's extra DRC rules passed on release 2.1's layout in a separate drc run (patience 64, 17:11 to 19:49): no marker in the main rules or in any of the six extra parts, and extra0 and extra4 finished for the first time ([runs/release_2.1.rst](runs/release_2.1.rst)). That run fails only on density, below.
-- Density fails on the block alone, because TopMetal2 is left to the chip and the flow's metal fill does not reach the global 35%.
+- The 18th net that sign-off's frozen check counts as rerouted was not identified; the DEF's wiring differs on 17 (6 new nets, 7 tapped, the cut net and 3 tie nets).
+- `spare_17_0_inv_1`'s output pin lies under release 2.1's Metal2 wires and has no access point, so the ECO took the island's other inverter. The recipe for a spare flop in the integration notes is still untried.
+- Density fails on the block alone, because TopMetal2 is left to the chip and the flow's metal fill does not reach the global 35%. The kit's extra DRC rules were last run on release 2.1's layout, clean apart from density ([runs/release_2.1.rst](runs/release_2.1.rst)); release 2.2 changes only Metal2, Via1, Via2 and Metal3 and was not run with them.
 - The SRAM macros are black boxes in DRC and LVS.
-- The rtl check compares 941 of its 49,589 points on random cycles rather than by proof; `make equiv` and `make equiv_final` prove the whole netlist.
+- The rtl check compares 942 of its 49,589 points on random cycles rather than by proof; `make eco_equiv` and `make eco_equiv_final` prove the whole netlist.
 - One control mutant survives in `rtl/lbuf.sv` (a write enable stuck at 1). It matters only when a line buffer is read and written in one cycle, which the fill schedule never does.
 - Capture in scan test must pulse one clock at a time ([doc/integration.rst](doc/integration.rst), Test).
-- The flow's extraction reads 2.6% more capacitance than sign-off's, and output ports with a reference register are timed differently, so the flow is slightly pessimistic ([runs/parasitic_corners.rst](runs/parasitic_corners.rst)).
-- The tree's clock paths differ by up to 11 cells between registers (8 to 19 from the port at the tree stage); the router warns past 16 for a stricter sign-off mode than this project's (tools/README.rst, Clock trees).
+- The flow's extraction reads 2.6% more capacitance than sign-off's, mostly on small nets, so the flow and `make clock_skew` are slightly pessimistic ([runs/parasitic_corners.rst](runs/parasitic_corners.rst), [runs/clock_skew.rst](runs/clock_skew.rst)).
+- The tree's clock paths differ by up to 11 cells between registers; the router warns past 16 for a stricter sign-off mode than this project's (tools/README.rst, Clock trees).
 
 ## Building
 
 The flow needs the installed tools described in [tools/README.rst](tools/README.rst),
 the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the
-project's sign-off. `build/` may be a link to a cache folder.
+project's sign-off. `build/` may be a link to a cache folder. The sign-off
+configurations are `signoff/scaler.toml` (release 2.1) and
+`signoff/scaler_eco.toml` (release 2.2), both on the locked limits.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by CI: bench, coverage and mutants, the bench from a random start state, synthesis with its equivalence proof, the layout at full size to GDS, the early constraint run, the floorplan check, the routed checks of sign-off and the final netlist's proof |
-| `make synth`, `make gds` | synthesis into `build/synth`, and every layout stage to `build/pnr/6_final.gds`; a stage runs again when its inputs' content changes |
-| `make signoff` | everything above from a clean checkout, release 2.0's final DEF from its commit for the frozen outline and pins, the whole sign-off run with `--release`, and the own checks on the layout |
-| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, the final netlist, a self-contained SDC for each mode and the stage-slack table in `build/handoff`, then reads them all back |
+| `make ci` | the test command, run by CI: bench, coverage and mutants of release 2.1 and of the ECO, the bench from a random start state, beside the layout chain: synthesis with its equivalence proof, the layout at full size to GDS, the early constraint run, the floorplan check, the routed checks of sign-off, the final netlist's proof, and the ECO through routing and fill with its frozen check |
+| `make synth`, `make gds` | synthesis into `build/synth`, and every layout stage of release 2.1 to `build/pnr/6_final.gds`; a stage runs again when its inputs' content changes |
+| `make eco_src`, `make eco_synth`, `make eco_layout` | the patched copy in `build/eco/src`, its synthesis, and the ECO's stages on release 2.1's final database to `build/eco/pnr/6_final.gds` |
+| `make eco_equiv`, `make eco_equiv_final` | the patched RTL proved equal to its synthesis, and the ECO's final netlist to that synthesis |
+| `make signoff` | everything above from a clean checkout, release 2.0's final DEF from its commit for the pin table, release 2.1's final DEF checked against run R6's, the ECO's whole sign-off run with `--release`, and the own checks on the ECO's layout |
+| `make handoff` | release 2.2's GDS, LEF, Liberty and SPEF for each corner, the final netlist, a self-contained SDC for each mode, the stage-slack table and the mask list in `build/handoff`, then reads the views back (`make handoff_2.1` for release 2.1) |
+| `make mask_list` | release 2.1's GDS against release 2.2's, layer by layer, failing on a change outside Metal1 to Metal3 and their vias |
+| `make eco_timing`, `make eco_picture` | slack at the response registers before and after the ECO, and the pictures of release 2.2 |
 | `make release_1.0`, `make release_1.1`, `make release_2.0` | a past release from its commit, in `build/releases` |
-| `make power_baseline`, `make power_groups` | release 1.1's power check rebuilt, and the current layout's power by cell kind and unit |
+| `make power_baseline`, `make power_groups` | release 1.1's power check rebuilt, and a layout's power by cell kind and unit |
 | `make pin_table` | checks that `flow/pins.tcl` holds release 2.0's pins (which are release 1.1's) |
 | `make clock_skew` | the clock skew at the register pins in both modes at the slow, typical and fast corners, and every clock gate's subtree; `CLOCK_SKEW_SIGNOFF=` a sign-off timing folder sets sign-off's figures beside |
 | `make slack_compare` | the final stage's worst slack of each mode and corner against a `signoff run signoff/scaler.toml --only slack --out build/so_slack` of the same layout, passing within 0.05 ns |
