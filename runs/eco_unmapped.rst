@@ -27,9 +27,18 @@ The patched RTL adds one term, ``refused``, beside the existing ``error``:
 A refused transfer takes the same branch as an erroring one, so its response
 is ERROR and ``data_write`` stays low. Resynthesized (``make eco_synth``), the
 patched RTL changes the next state of three registers: ``hreadyout``,
-``hresp`` and ``data_write``. In release 2.1's netlist all three read one
-nand2 (``_140641_``), which gives ``!(take & error)``. The patch therefore
-feeds that gate ``error | refused`` in place of ``error``, and the three
+``hresp`` and ``data_write``. Sign-off's equiv check of the resynthesized
+netlist against release 2.1's own final netlist (a scratch copy of the ECO's
+configuration with release 2.1's DEF, ``--only equiv``, 27 December 00:31)
+lists exactly those:
+
+.. code-block:: text
+
+   fail registers: 3 of 15858 registers' next states differ from the synthesised netlist:
+        u_ahb_regs.data_write, u_ahb_regs.hreadyout, u_ahb_regs.hresp
+
+In release 2.1's netlist all three read one nand2 (``_140641_``), which
+gives ``!(take & error)``. The patch therefore feeds that gate ``error | refused`` in place of ``error``, and the three
 registers follow from it. A first version of the RTL patch left
 ``data_write`` set on a refused write. Sign-off's equiv check then found
 ``data_write`` differing from the resynthesized netlist (1 of 15,858
