@@ -136,8 +136,15 @@ has on the anchor pin. The first splice added that via a second time, and
 sign-off's routing check read the seven duplicates as Via1 cut shorts. The
 splice now adds each via once (commit 2c5f580).
 
-The new wire is 908 um on Metal2 and 1,056 um on Metal3. Fill on Metal1 to
-Metal3 is taken out over the area of the change (x = 414 to 684 um,
+The new wire is 908 um on Metal2 and 1,056 um on Metal3. The picture below
+(``make eco_picture``) shows the area of the change with the 17 changed nets
+highlighted, the tapped nets' old wires included. Island 17 sits at the top
+right of the bundle, and the slave's logic at the left.
+
+.. image:: eco_unmapped.png
+   :width: 720
+
+Fill on Metal1 to Metal3 is taken out over the area of the change (x = 414 to 684 um,
 y = 800 to 950 um) and made again there with the platform's fill rules for
 those three layers alone (``eco/fill.tcl``): 120 shapes out, 118 in. Fill on
 every other layer is untouched. The release's final stage then extracts and
