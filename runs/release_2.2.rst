@@ -93,7 +93,10 @@ ci``: the source checks of both configurations (``ci_function``,
 with the ECO's stage and its frozen check. A first clone of 174171d failed
 after 239 s, because the floorplan check had started before synthesis in
 the two-job run; each list now keeps its order (9921dcd). The clone of
-9921dcd passed in 1,197 s, against release 2.1's 1,249 to 1,406 s.
+9921dcd passed in 1,197 s, against release 2.1's 1,249 to 1,406 s. The clone of 7a3800e, the
+commit that records run R7, passed in 1,428 s with ``HOME`` unset. A short
+sign-off run in the main build shared the machine for the first minutes of
+it. Later commits change documents only.
 
 What was not run
 ----------------
