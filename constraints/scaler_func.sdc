@@ -1,7 +1,7 @@
 # Functional mode
 
 # clocks
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period 7.0 [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.24 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
@@ -65,14 +65,14 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {hreadyout hresp hrdata*}]
 # clk domain reset
 # rst_n has no clock and reaches only the first flop of u_reset_sync, so its wire is bounded to one clk
 # period and it has no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings from hclk to clk
 # The commit request enters a two-flop synchronizer. Its wire is bounded to one clk period so that the
 # second stage sees a settled value, and hold means nothing between the two clocks.
 set request_sync [get_cells {u_cfg_sync.u_req_sync.meta*}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
 # The staged set is a qualified crossing: it holds still from the request until the acknowledge is back,
@@ -81,12 +81,12 @@ set active_set [get_cells {
     u_cfg_sync.enable* u_cfg_sync.blank* u_cfg_sync.width_eighths* u_cfg_sync.height_halves* u_cfg_sync.lowres_*
     u_cfg_sync.edge_shift* u_cfg_sync.g_coef*.value* u_cfg_sync.g_region*.value*
 }]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to $active_set
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to $active_set
 set_false_path -hold -from [get_clocks hclk] -to $active_set
 
 # crossings from clk to hclk
 # The acknowledge and the underrun and scanning flags enter two-flop synchronizers, bounded like the
 # request.
 set status_sync [get_cells {u_ahb_regs.u_ack_sync.meta* u_ahb_regs.u_status_sync.meta*}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $status_sync
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to $status_sync
 set_false_path -hold -from [get_clocks clk] -to $status_sync

@@ -76,7 +76,12 @@ package scaler_model;
   endfunction
 
   function automatic bit is_mapped(int index);
-    return is_staged(index) || index == COMMIT || index == STATUS;
+    return index < REG_WORDS && (is_staged(index) || index == COMMIT || index == STATUS);
+  endfunction
+
+  // ERROR for unmapped words and STATUS writes (from release 2.2)
+  function automatic bit is_refused(int index, bit write);
+    return !is_mapped(index) || (write && index == STATUS);
   endfunction
 
   function automatic bit [31:0] read_mask(int index);

@@ -3,7 +3,9 @@
 // Holds the staged register set and the commit request on hclk. Transfers are
 // decoded in the address phase, where a bad size or alignment, or a staged
 // write that would land while a commit is pending, turns into a two-cycle
-// ERROR response. Writes take hwdata at the end of the data phase, and reads
+// ERROR response. From release 2.2, a transfer to a word where no register
+// lives, or a write to the read-only STATUS, is refused with the same
+// response. Writes take hwdata at the end of the data phase, and reads
 // return a registered value in it. After hresetn has been low for four hclk
 // edges and the synchronized acknowledge is low, the staged set loads its
 // reset values, so the clk domain never copies a set that is changing.
@@ -44,6 +46,13 @@ module ahb_regs
   function automatic logic is_staged(logic [9:0] word);
     logic low_block;
     low_block = (word[6:4] == 3'd0) & ((word[3:0] == 4'd0) | ((word[3:0] >= 4'd3) & (word[3:0] <= 4'd6)));
+    return (word[9:7] == 3'd0) & (word[6] | (word[6:4] == 3'd1) | low_block);
+  endfunction
+
+  // Registers live at words 0 to 6, 16 to 31 and 64 to 127.
+  function automatic logic is_mapped(logic [9:0] word);
+    logic low_block;
+    low_block = (word[6:4] == 3'd0) & (word[3:0] <= 4'd6);
     return (word[9:7] == 3'd0) & (word[6] | (word[6:4] == 3'd1) | low_block);
   endfunction
 
@@ -111,6 +120,7 @@ module ahb_regs
   logic commit_set;
   logic locked;
   logic error;
+  logic refused;
   logic data_write;
   logic [9:0] data_word;
   logic [9:0] address_word;
@@ -122,6 +132,10 @@ module ahb_regs
   assign commit_set = data_write & (data_word == 10'(WORD_COMMIT)) & hwdata[0];
   assign locked = commit_req | ack_sync | commit_set;
   assign error = bad_form | (hwrite & is_staged(address_word) & locked);
+
+  // A refused transfer gets the same ERROR response as an erroring one, and
+  // its data phase writes nothing.
+  assign refused = !is_mapped(address_word) | (hwrite & (address_word == 10'(WORD_STATUS)));
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -135,6 +149,10 @@ module ahb_regs
         hresp <= 1'b1;
         data_write <= 1'b0;
       end else if (take & error) begin
+        hreadyout <= 1'b0;
+        hresp <= 1'b1;
+        data_write <= 1'b0;
+      end else if (take & refused) begin
         hreadyout <= 1'b0;
         hresp <= 1'b1;
         data_write <= 1'b0;

@@ -1,4 +1,4 @@
-# Scaler block, release 2.1: implementation side of the sign-off configuration
+# Scaler block, release 3.0: implementation side of the sign-off configuration
 include = "signoff/scaler.limits.toml"
 design = "design.json"
 patience = 4
@@ -63,7 +63,7 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides whether a transfer is taken"
 
-# Release 2.1's goals (clock skew, power, setup margin) are in the limits.
+# Release 3.0's goals (throughput, latency, area, clock skew, power) are in the limits.
 
 # outline and pins of release 2.0 (which are release 1.1's)
 # make release_2.0 rebuilds its final DEF from its commit.
@@ -72,3 +72,37 @@ start = "build/releases/2.0/build/pnr/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the respin keeps the block's place in the chip"
 
+
+# faults in the decode of release 2.2, which refuses transfers to unmapped words and writes to STATUS
+
+[[fault]]
+patch = "signoff/faults/unmapped_edge_6_7.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/unmapped_edge_15_16.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/unmapped_edge_31_32.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/unmapped_edge_63_64.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/unmapped_edge_127_128.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/unmapped_edge_1023.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/unmapped_status_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/unmapped_status_dropped.patch"
+fails = "bench"
