@@ -1,15 +1,40 @@
-# Release 2.2: metal-only ECO on the routed database of release 2.1
+# Metal-only ECO on the routed database of the release
 
+# The change
+# A change is a folder named by ECO_CHANGE that holds its patches to the sources (*.patch) and its
+# spare-gate list (*_gates.tcl). Release 2.2's change is kept in eco/example_2.2 as the example, and its
+# patches apply to release 2.1's sources only.
+ECO_CHANGE ?=
+ECO_CONFIG ?= signoff/scaler_eco.toml
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG := signoff/scaler_eco.toml
+ECO_PATCHES := $(sort $(wildcard $(addsuffix /*.patch,$(ECO_CHANGE))))
+ECO_GATES := $(wildcard $(addsuffix /*_gates.tcl,$(ECO_CHANGE)))
+
+# No ECO target runs without a change, and none is a prerequisite of ci or signoff.
+ECO_GOALS := eco_src eco_function eco_synth eco_equiv eco_equiv_final eco_patch eco_route eco_layout eco_frozen \
+    eco_timing eco_own_checks eco_handoff eco_picture
+ifneq ($(filter $(ECO_GOALS) $(ECO_DIR)/%,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_CHANGE)),)
+$(error no ECO change is named. Name the folder of its patches and gate list, as in make eco_layout ECO_CHANGE=eco/<change>)
+endif
+ifeq ($(ECO_PATCHES),)
+$(error the ECO change $(ECO_CHANGE) holds no patch (*.patch))
+endif
+ifneq ($(words $(ECO_GATES)),1)
+$(error the ECO change $(ECO_CHANGE) must hold one gate list (*_gates.tcl), not $(words $(ECO_GATES)))
+endif
+ifneq ($(filter eco_function eco_frozen,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error the ECO's sign-off configuration $(ECO_CONFIG) is missing, which each change writes for itself)
+endif
+endif
+endif
 
 # patched copy
-# The sources of release 2.1 are copied and patched in a scratch folder, and only files whose content
-# changed are copied on, so that the stages behind them rerun by content. The RTL and bench patches
-# touch different files, so their order does not matter. The scratch folder is the make process's
-# own, since CI may patch from two jobs at once.
+# The sources are copied and patched in a scratch folder, and only files whose content changed are
+# copied on, so that the stages behind them rerun by content. The patches are applied in the order of
+# their names. The scratch folder is the make process's own, since two jobs may patch at once.
 .PHONY: eco_src
 eco_src:
 	@scratch=$(ECO_DIR)/src.new.$$$$; rm -rf $$scratch; mkdir -p $$scratch; \
@@ -23,24 +48,24 @@ eco_src:
 	rm -rf $$scratch
 	@echo "eco: $(ECO_SRC) patched with $(ECO_PATCHES)"
 
-# Bench, coverage and mutants need only the sources. The ECO's faults run in the whole sign-off.
+# Bench, coverage and mutants need only the sources. The ECO's faults run in the whole sign-off run of
+# its configuration, which each change writes for its patched copy and layout.
 .PHONY: eco_function
 eco_function: eco_src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_eco_function
 
 # layout
-# The ECO starts from release 2.1's final database, fill included, and changes metal only: the patch's
+# The ECO starts from the release's final database, fill included, and changes metal only: the patch's
 # gates go onto spares of one island, the changed nets are routed on Metal2 and Metal3 with every
 # other wire held, the routes are spliced into the patched DEF, and the fill on Metal1 to Metal3 is
 # made again over the area of the change. The release's final stage then runs on the ECO's folder.
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_START := $(PNR_DIR)/6_final.odb
-ECO_GATES := eco/unmapped_gates.tcl
 ECO_SDC := $(ECO_SRC)/constraints/scaler_func.sdc
 ECO_SHIFT_SDC := $(ECO_SRC)/constraints/scaler_shift.sdc
-# The output of spare_17_0_inv_1 lies under release 2.1's Metal2 wires, and the router finds no
-# access point on it (DRT-0073), so the other inverter of its island is taken.
-export ECO_SKIP_SPARES = spare_17_0_inv_1
+# Spares whose pins the router can't reach are left out by name. Release 2.2 left out spare_17_0_inv_1,
+# whose output lies under release 2.1's Metal2 wires without an access point.
+export ECO_SKIP_SPARES ?=
 export ECO_TOP_LAYER = Metal3
 export ECO_ROUTE_MARGIN = 20
 ECO_FILL_LAYERS := Metal1 Metal2 Metal3
@@ -109,11 +134,11 @@ eco_patch: $(ECO_PNR_DIR)/8_1_patch.def
 eco_route: $(ECO_PNR_DIR)/8_3_splice.def
 eco_layout: $(ECO_PNR_DIR)/6_final.gds
 
-# The ECO's layout against release 2.1's: nothing but Metal1 to Metal3 and their vias may change.
+# The ECO's layout against the release's: nothing but Metal1 to Metal3 and their vias may change.
 eco_frozen: $(ECO_PNR_DIR)/6_final.gds
 	signoff run $(ECO_CONFIG) --only frozen --out $(BUILD_DIR)/signoff_eco_frozen
 
-# Slack at the response registers before and after the ECO
+# Slack before and after the ECO at the registers that eco/timing.tcl names
 .PHONY: eco_timing
 eco_timing: $(ECO_PNR_DIR)/6_final.odb
 	TIMING_DESIGN=$(PNR_DIR)/6_final.odb TIMING_SPEF=$(PNR_DIR)/6_final.spef \
@@ -134,24 +159,24 @@ ECO_CHECK_SETTINGS = SIM_NETLIST=$(ECO_PNR_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim
     PLACED_DESIGN=$(ECO_PNR_DIR)/6_final.odb ROUTED_DESIGN=$(ECO_PNR_DIR)/6_final.odb \
     ROUTED_SPEF=$(ECO_PNR_DIR)/6_final.spef FINAL_GDS=$(ECO_PNR_DIR)/6_final.gds
 
-.PHONY: eco_own_checks handoff handoff_2.1
+.PHONY: eco_own_checks eco_handoff
 eco_own_checks: $(ECO_PNR_DIR)/6_final.gds eco_src
 	$(MAKE) -k bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
 	    floorplan_check $(ECO_CHECK_SETTINGS)
-	$(MAKE) handoff
+	$(MAKE) eco_handoff
 
-# handoff_2.2
-# The views of release 2.2 with its mask list, in the hand-off folder
-handoff: $(ECO_PNR_DIR)/6_final.gds mask_list
-	$(MAKE) handoff_views HANDOFF_LAYOUT=$(ECO_PNR_DIR)/6_final HANDOFF_SDC_FILE=$(ECO_SDC)
-	cp $(MASK_LIST_OUT) $(HANDOFF_DIR)/mask_list.txt
-	@echo "handoff: wrote $(HANDOFF_DIR)/mask_list.txt"
+# hand-off
+# The ECO's views with its mask list, in a folder of their own beside the release's
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
-handoff_2.1: $(PNR_DIR)/6_final.gds
-	$(MAKE) handoff_views HANDOFF_DIR=$(BUILD_DIR)/handoff_2.1
+eco_handoff: $(ECO_PNR_DIR)/6_final.gds mask_list
+	$(MAKE) handoff_views HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LAYOUT=$(ECO_PNR_DIR)/6_final \
+	    HANDOFF_SDC_FILE=$(ECO_SDC)
+	cp $(MASK_LIST_OUT) $(ECO_HANDOFF_DIR)/mask_list.txt
+	@echo "eco_handoff: wrote $(ECO_HANDOFF_DIR)/mask_list.txt"
 
-# Pictures of release 2.2: the whole block for the README, and the area of the change with the
-# changed nets highlighted (the display controls need the GUI, which runs offscreen).
+# Pictures of the ECO: the whole block for the README, and the area of the change with the changed
+# nets highlighted (the display controls need the GUI, which runs offscreen).
 .PHONY: eco_picture
 eco_picture: $(ECO_PNR_DIR)/6_final.odb eco/image.tcl
 	IMAGE_DEF=$(ECO_PNR_DIR)/6_final.def IMAGE_FILE=$(ECO_DIR)/final.png QT_QPA_PLATFORM=offscreen \
@@ -163,4 +188,4 @@ eco_picture: $(ECO_PNR_DIR)/6_final.odb eco/image.tcl
 	    IMAGE_NETS="$$(awk 'NR > 1 {print $$1}' $(ECO_PNR_DIR)/8_1_patch_nets.tsv)" QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -exit eco/image.tcl > $(ECO_DIR)/change_image.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/change_image.log; exit 1; }
-	convert $(ECO_DIR)/change.png -resize 720x -colors 64 PNG8:runs/eco_unmapped.png
+	convert $(ECO_DIR)/change.png -resize 720x -colors 64 PNG8:runs/eco_$(notdir $(patsubst %/,%,$(ECO_CHANGE))).png

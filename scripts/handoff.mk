@@ -1,7 +1,7 @@
 # Views of the routed block for the chip
 #
-# make handoff writes the views of the current release, release 2.2 (the ECO's layout, section
-# handoff_2.2 in scripts/eco.mk), and make handoff_2.1 those of release 2.1 into a folder of their own.
+# make handoff writes the views of release 3.0 from the main layout. An ECO's views are written by
+# make eco_handoff (scripts/eco.mk) into a folder of their own.
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_LAYOUT ?= $(PNR_DIR)/6_final
@@ -10,6 +10,10 @@ HANDOFF_RUN_DIR := $(HANDOFF_DIR)/run
 HANDOFF_SDC := $(HANDOFF_RUN_DIR)/scaler_func_model.sdc
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_LIB_DIR)/$(LINE_BUFFER_MACRO)_typ_1p20V_25C.lib
+
+.PHONY: handoff
+handoff: $(PNR_DIR)/6_final.gds
+	$(MAKE) handoff_views
 
 # The views are made from the layout as it stands and never rebuild it, so the target names no layout
 # file as a prerequisite. A missing file stops it instead.

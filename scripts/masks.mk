@@ -1,4 +1,4 @@
-# Mask list of release 2.2 against release 2.1
+# Mask list of an ECO against the release it was made on
 
 MASK_LIST_BEFORE ?= $(BUILD_DIR)/pnr/6_final.gds
 MASK_LIST_AFTER ?= $(BUILD_DIR)/eco/pnr/6_final.gds

@@ -23,35 +23,28 @@ ci:
 
 .PHONY: ci_sources ci_chain
 ci_sources:
-	$(MAKE) -j1 ci_function eco_function bench_random_start
+	$(MAKE) -j1 ci_function bench_random_start
 
 ci_chain:
-	$(MAKE) -j1 equiv early_place floorplan_check ci_layout equiv_final eco_frozen
+	$(MAKE) -j1 equiv early_place floorplan_check ci_layout equiv_final
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
 own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
-    floorplan_check handoff_2.1
+    floorplan_check handoff
 
-# Every level from a clean checkout to GDS, ECO included. Release 2.1 is built first, with release
-# 2.0's final DEF from its commit for the pin table. Its own sign-off run is left out when its final
-# DEF is the one that run R6 signed off, and runs otherwise. The ECO's layout then gets the whole
-# sign-off run with the release bars, and the own checks. make -k lets every check report before the
-# run fails.
-RELEASE_2.1_DEF_MD5 := 754f12d451141f1978e0bc676c11975e
-
-signoff: $(PNR_DIR)/6_final.gds equiv equiv_final pin_table eco_layout eco_equiv eco_equiv_final
+# Every level from a clean checkout to GDS, with release 2.0's final DEF from its commit for the pin
+# table and release 2.2 rebuilt from its own, then the whole sign-off run with the release bars and the
+# own checks. make -k lets every check report before the run fails. The sign-off run is a target of its
+# own because make -n executes every line that calls make, and would otherwise start it.
+.PHONY: signoff_release
+signoff: $(PNR_DIR)/6_final.gds equiv equiv_final pin_table release_2.2
 	status=0; \
-	built=$$(md5sum < $(PNR_DIR)/6_final.def | cut -d ' ' -f 1); \
-	if [ "$$built" = "$(RELEASE_2.1_DEF_MD5)" ]; then \
-	    echo "signoff: release 2.1's final DEF is run R6's ($$built), so its own sign-off run is left out"; \
-	else \
-	    echo "signoff: release 2.1's final DEF ($$built) is not run R6's ($(RELEASE_2.1_DEF_MD5))"; status=1; \
-	    signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/scaler; \
-	    $(MAKE) -k own_checks; \
-	fi; \
-	signoff run $(ECO_CONFIG) --release --out $(BUILD_DIR)/signoff/scaler_eco || status=1; \
-	$(MAKE) -k eco_own_checks || status=1; \
+	$(MAKE) signoff_release || status=1; \
+	$(MAKE) -k own_checks || status=1; \
 	exit $$status
+
+signoff_release:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/scaler
 
 equiv_final: $(PNR_DIR)/6_final.odb
 

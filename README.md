@@ -33,13 +33,16 @@ Release 2.2 is signed off. Run R7, a whole `make signoff` from a clean checkout 
 | 2.1 | 2.0 with the clock tree closed | c91d294 | run R6, SIGNOFF PASS | `make gds` (the main flow) |
 | 2.2 | ERROR for unmapped offsets and `STATUS` writes, as a metal-only ECO on 2.1 | 6418673 | run R7, SIGNOFF PASS | `make eco_layout`, and `make signoff` for the whole run |
 
-`make release_1.0`, `make release_1.1` and `make release_2.0` take the files
-of the release's commit into `build/releases` and run its own make command
-there. Release 1.1's final DEF comes out byte for byte as in run R4 (md5
-`880646d957f4702935132738b700c493`) and release 2.0's as in run R5 (md5
-`7a15b072b15a51a150b133377fc70fb2`). The main flow builds release 2.1 as in
-run R6 (md5 `754f12d451141f1978e0bc676c11975e`), which `make signoff`
-checks, and the ECO builds release 2.2 on it (md5 `a052494e6d4188134e316d9506cf9caa`).
+`make release_1.0` to `make release_2.2` take the files of the release's
+commit into `build/releases` and run its own make command there, `make
+eco_layout` for releases 1.1 and 2.2 and `make gds` for the others. The
+final DEF must then come out byte for byte as in the release's sign-off run,
+or the target fails. Release 1.1's has md5 `880646d957f4702935132738b700c493`
+(run R4), release 2.0's `7a15b072b15a51a150b133377fc70fb2` (run R5), release
+2.1's `754f12d451141f1978e0bc676c11975e` (run R6) and release 2.2's
+`a052494e6d4188134e316d9506cf9caa` (run R7). Release 2.2's tree builds
+release 2.1 before the ECO, and that DEF is checked against run R6's as
+well. No md5 was recorded for release 1.0, so its DEF's md5 is only printed.
 
 ## Targets and results
 
@@ -119,15 +122,15 @@ configurations are `signoff/scaler.toml` (release 2.1) and
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by CI: bench, coverage and mutants of release 2.1 and of the ECO, the bench from a random start state, beside the layout chain: synthesis with its equivalence proof, the layout at full size to GDS, the early constraint run, the floorplan check, the routed checks of sign-off, the final netlist's proof, and the ECO through routing and fill with its frozen check |
+| `make ci` | the test command, run by CI: bench, coverage and mutants, and the bench from a random start state, beside the layout chain: synthesis with its equivalence proof, the layout at full size to GDS, the early constraint run, the floorplan check, the routed checks of sign-off and the final netlist's proof |
 | `make synth`, `make gds` | synthesis into `build/synth`, and every layout stage of release 2.1 to `build/pnr/6_final.gds`; a stage runs again when its inputs' content changes |
-| `make eco_src`, `make eco_synth`, `make eco_layout` | the patched copy in `build/eco/src`, its synthesis, and the ECO's stages on release 2.1's final database to `build/eco/pnr/6_final.gds` |
+| `make eco_src`, `make eco_synth`, `make eco_layout` | the patched copy in `build/eco/src`, its synthesis, and the ECO's stages on the release's final database to `build/eco/pnr/6_final.gds`, for the change that `ECO_CHANGE=` names (a folder of patches and one spare-gate list, laid out as release 2.2's in `eco/example_2.2`). With no change named, every ECO target stops at once. |
 | `make eco_equiv`, `make eco_equiv_final` | the patched RTL proved equal to its synthesis, and the ECO's final netlist to that synthesis |
-| `make signoff` | everything above from a clean checkout, release 2.0's final DEF from its commit for the pin table, release 2.1's final DEF checked against run R6's, the ECO's whole sign-off run with `--release`, and the own checks on the ECO's layout |
-| `make handoff` | release 2.2's GDS, LEF, Liberty and SPEF for each corner, the final netlist, a self-contained SDC for each mode, the stage-slack table and the mask list in `build/handoff`, then reads the views back (`make handoff_2.1` for release 2.1) |
-| `make mask_list` | release 2.1's GDS against release 2.2's, layer by layer, failing on a change outside Metal1 to Metal3 and their vias |
-| `make eco_timing`, `make eco_picture` | slack at the response registers before and after the ECO, and the pictures of release 2.2 |
-| `make release_1.0`, `make release_1.1`, `make release_2.0` | a past release from its commit, in `build/releases` |
+| `make signoff` | the layout to GDS with both equivalence proofs from a clean checkout, release 2.0's final DEF from its commit for the pin table, `make release_2.2`, the whole sign-off run of `signoff/scaler.toml` with `--release`, and the own checks |
+| `make handoff` | release 3.0's GDS, LEF, Liberty and SPEF for each corner, the final netlist, a self-contained SDC for each mode and the stage-slack table in `build/handoff`, then reads the views back (`make eco_handoff` writes an ECO's views with its mask list in `build/eco/handoff`) |
+| `make mask_list` | the release's GDS against the ECO's, layer by layer, failing on a change outside Metal1 to Metal3 and their vias |
+| `make eco_timing`, `make eco_picture` | slack before and after the ECO at the registers that `eco/timing.tcl` names, and the pictures of the ECO |
+| `make release_1.0` to `make release_2.2` | a past release from its commit, in `build/releases`, with its final DEF checked against its sign-off run's |
 | `make power_baseline`, `make power_groups` | release 1.1's power check rebuilt, and a layout's power by cell kind and unit |
 | `make pin_table` | checks that `flow/pins.tcl` holds release 2.0's pins (which are release 1.1's) |
 | `make clock_skew` | the clock skew at the register pins in both modes at the slow, typical and fast corners, and every clock gate's subtree; `CLOCK_SKEW_SIGNOFF=` a sign-off timing folder sets sign-off's figures beside |
