@@ -183,4 +183,5 @@ include scripts/handoff.mk
 include scripts/releases.mk
 include scripts/eco.mk
 include scripts/masks.mk
+include scripts/speed.mk
 include scripts/project.mk
