@@ -86,21 +86,39 @@ its pitch, and again if the laid die or core differs from the settings. It
 lays the same database as the search did for release 1.0, so the routed DEF of
 release 1.0 is rebuilt unchanged.
 
-``make floorplan_check`` keeps the fixed outline in step with the netlist. It
-sizes the netlist's own outline as above, from ``CORE_UTILIZATION``,
-``DIE_ASPECT_RATIO`` and ``CORE_MARGIN``, and fails when that outline's core
-differs from the fixed core by more than one row of area, 2936.64 x 3.78 =
-11,100 um2 (a column of about 7.6 um across). At 62% that is 6,882 um2 of
-cells and macros as placed, 0.26% of the netlist. It also checks that the laid
-die and core are the settings.
+Utilization bound
+~~~~~~~~~~~~~~~~~
 
-The cores are compared by area because their edges are not stable. A 2:1 die
-grows in steps of four rows (15.12 um up and 30.24 um across), and the search
-meets 62% almost exactly in several dies by trading rows for sites and
-margins. A netlist only 454 um2 larger already comes out in the next die
-(2993.76 x 1496.88 um, with margins of six rows), with a core just one site
-wider than the fixed one. Edges held to one row would fail that netlist and
-pass one with twice the extra area.
+With the outline fixed, ``make floorplan_check`` bounds the netlist that has
+to fit into it. It sums the synthesized netlist as it will be placed, every
+flop at its scan twin's area and the SRAMs included, and divides by the fixed
+core of 4,262,592 um2. The bound is ``FLOORPLAN_MAX_UTILIZATION`` in the
+floorplan section of the layout settings.
+
+Up to release 2.2 the check sized the netlist's own outline at 62% and let
+its core differ from the fixed one by one row of area at most (2936.64 x 3.78
+= 11,100 um2). Release 3.0 is synthesized for 7.0 ns on the same outline, and
+its larger cells and any cloned or retimed registers need more room than
+that. The bound is therefore one point above the freeze:
+
+=================================== ==========================================
+figure                              value
+=================================== ==========================================
+cells and macros at the freeze      1,742,305 + 900,614 = 2,642,919 um2, 62.00%
+one row of core at 62% (old rule)   6,882 um2, 0.26% of the cells and macros
+bound                               63.0% of 4,262,592 = 2,685,433 um2
+room above the freeze               42,514 um2, 1.6% of the cells and macros
+                                    (2.4% of the standard cells)
+=================================== ==========================================
+
+The routed utilization of release 3.0 is given in the release record.
+
+The same bound is read on the database after the scan swap, over its laid
+core, and the check fails there on any flop left without scan. It also checks
+that the laid die and core are the settings.
+``make floorplan_check_bad_input`` adds 1,400 plain flops to the netlist
+(88,900 um2 at their scan twins' area) and passes only when the check fails
+on the netlist's area.
 
 Pins
 ----

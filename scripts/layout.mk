@@ -29,6 +29,38 @@ floorplan_check:
 	$(call run_check,floorplan_check,SCAN_DESIGN=$(SCAN_DESIGN) PLACED_DESIGN=$(PLACED_DESIGN) \
 	    $(PNR) scripts/layout_checks/floorplan_check.tcl)
 
+# The check on the netlist with plain flops added, which must fail on its area. The 1,400 flops count
+# 88,900 um2 at their scan twins' area (2.1% of the core), so any netlist above 61% goes over the bound.
+FLOORPLAN_BAD_DIR = $(LAYCHK_DIR)/floorplan_check_bad_input
+FLOORPLAN_BAD_FLOPS := 1400
+
+.PHONY: floorplan_check_bad_input
+floorplan_check_bad_input:
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	@rm -f $(FLOORPLAN_BAD_DIR)/floorplan_check.rpt
+	$(CHECK_PYTHON) scripts/layout_checks/inflate_netlist.py $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME) \
+	    --cell sg13g2_dfrbpq_1 --count $(FLOORPLAN_BAD_FLOPS) --out $(FLOORPLAN_BAD_DIR)/$(DESIGN_NAME).v
+	@CHECK_REPORT=$(FLOORPLAN_BAD_DIR)/floorplan_check.rpt SYNTH_NETLIST_FILES=$(FLOORPLAN_BAD_DIR)/$(DESIGN_NAME).v \
+	    SCAN_DESIGN=$(SCAN_DESIGN) PLACED_DESIGN=$(PLACED_DESIGN) $(PNR) scripts/layout_checks/floorplan_check.tcl \
+	    > $(FLOORPLAN_BAD_DIR)/floorplan_check.log 2>&1; status=$$?; \
+	    touch $(FLOORPLAN_BAD_DIR)/floorplan_check.rpt; head -n 2 $(FLOORPLAN_BAD_DIR)/floorplan_check.rpt; \
+	    tail -n 1 $(FLOORPLAN_BAD_DIR)/floorplan_check.rpt; \
+	    if ! tail -n 1 $(FLOORPLAN_BAD_DIR)/floorplan_check.rpt | grep -q '^floorplan_check: FAIL'; then \
+	        tail -n 5 $(FLOORPLAN_BAD_DIR)/floorplan_check.log; \
+	        echo "floorplan_check_bad_input: FAIL, the check passed or stopped early"; exit 1; fi; \
+	    if [ $$status -eq 0 ] || ! grep -q '^FAIL  netlist area ' $(FLOORPLAN_BAD_DIR)/floorplan_check.rpt; then \
+	        echo "floorplan_check_bad_input: FAIL, the netlist's area passed"; exit 1; fi
+	@echo "floorplan_check_bad_input: PASS"
+
+# The spare access check of the final stage on a copy of the routed database with a Metal2 shape of the
+# ground grid over one unconnected spare pin. It must name that pin on the copy and not as routed.
+SPARE_BAD_PIN := spare_00_0_inv_1/Y
+
+.PHONY: spare_access_bad_input
+spare_access_bad_input:
+	$(call run_check,spare_access_bad_input,ROUTED_DESIGN=$(ROUTED_DESIGN) SPARE_BAD_PIN=$(SPARE_BAD_PIN) \
+	    SPARE_BAD_DIR=$(LAYCHK_DIR)/spare_access_bad_input $(PNR) scripts/layout_checks/spare_access_bad_input.tcl)
+
 # The hand-off views carry the same table.
 STAGE_SLACK = ROUTED_DESIGN=$(ROUTED_DESIGN) ROUTED_SPEF=$(ROUTED_SPEF:.spef=_slow.spef) \
     $(PNR) scripts/layout_checks/stage_slack.tcl

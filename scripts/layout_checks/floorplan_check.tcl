@@ -40,14 +40,10 @@ foreach file [concat $::env(SYNTH_NETLIST_FILES) $::env(SCAN_DESIGN) $::env(PLAC
     }
 }
 
-# netlist's own outline
-# The floorplan lays the fixed outline of the settings. Here the netlist is sized as the floorplan sized
-# it up to the freeze: every flop at its scan twin's area, an exactly DIE_ASPECT_RATIO:1 die of whole
-# rows and sites, margins of at least CORE_MARGIN on the pitches, and the utilization nearest
-# CORE_UTILIZATION. Its core may differ from the fixed one by the area of one row (about 7.6 um across).
-# The cores are compared by area, not by their edges. A 2:1 die grows in steps of four rows, and a few
-# hundred um2 of cells can make the search trade rows for sites or take the next die with wider margins,
-# so the edges jump while the area follows the netlist.
+# utilization of the netlist
+# The synthesized netlist is summed as it will be placed, every flop at its scan twin's area, and
+# divided by the fixed core of the settings. Port buffers, the tree and repair come later and are not in.
+set bound $::env(FLOORPLAN_MAX_UTILIZATION)
 foreach lef [concat $::env(LAYOUT_TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
@@ -57,9 +53,9 @@ foreach netlist $::env(SYNTH_NETLIST_FILES) {
 link_design $::env(DESIGN_NAME)
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-set placed_area 0.0
+set cell_area 0.0
+set macro_area 0.0
 set missing_twins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -71,71 +67,26 @@ foreach inst [$block getInsts] {
             set master $twin
         }
     }
-    set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_dbu [$site getWidth]
-set row_dbu [$site getHeight]
-set row_height [microns $row_dbu]
-set pitch_x [expr {round(0.48 * $dbu)}]
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT_RATIO)
-set margin_min [expr {round($::env(CORE_MARGIN) * $dbu)}]
-set margin_x_min [expr {int(ceil(double($margin_min) / $pitch_x)) * $pitch_x}]
-set margin_y_min [expr {int(ceil(double($margin_min) / $row_dbu)) * $row_dbu}]
-set rows_estimate [expr {sqrt($placed_area / $target / $aspect) / $row_height}]
-set best {}
-for {set rows [expr {int($rows_estimate) - 12}]} {$rows <= int($rows_estimate) + 12} {incr rows} {
-    for {set margin_y $margin_y_min} {$margin_y <= $margin_y_min + 4 * $row_dbu} {incr margin_y $row_dbu} {
-        set die_height [expr {$rows * $row_dbu + 2 * $margin_y}]
-        set die_width [expr {$aspect * $die_height}]
-        if {$die_width != int($die_width)} {
-            continue
-        }
-        set die_width [expr {int($die_width)}]
-        for {set margin_x $margin_x_min} {$margin_x <= $margin_x_min + 48 * $pitch_x} {incr margin_x $pitch_x} {
-            set core_width [expr {$die_width - 2 * $margin_x}]
-            if {$core_width % $site_dbu != 0} {
-                continue
-            }
-            set core_area [expr {double($core_width) * $rows * $row_dbu / $dbu / $dbu}]
-            set miss [expr {abs($placed_area / $core_area - $target)}]
-            if {$best eq "" || $miss < [lindex $best 0] - 1e-9} {
-                set best [list $miss $rows [expr {$core_width / $site_dbu}] $margin_x $margin_y]
-            }
-        }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 
-lassign [lmap value $::env(CORE_AREA) {expr {round($value * $dbu)}}] core_x0 core_y0 core_x1 core_y1
-set fixed_width [expr {$core_x1 - $core_x0}]
-set fixed_height [expr {$core_y1 - $core_y0}]
-set limit [expr {$fixed_width * $row_dbu}]
-if {$best eq "" || [llength $missing_twins] > 0} {
-    item 0 "netlist outline" [format "no %s:1 outline of whole rows and sites for %.0f um2%s" $aspect $placed_area \
-        [expr {[llength $missing_twins] ? ", no scan twin of [lsort -unique $missing_twins]" : ""}]]
-} else {
-    lassign $best miss rows sites margin_x margin_y
-    set die_height [expr {$rows * $row_dbu + 2 * $margin_y}]
-    set off [expr {$sites * $site_dbu * $rows * $row_dbu - $fixed_width * $fixed_height}]
-    item [expr {abs($off) <= $limit}] "netlist outline" \
-        [format "%.0f um2 as placed; own core %.2f x %.2f um (%d rows, %d sites) in a %.2f x %.2f um die; fixed core %.2f x %.2f um; off by %+.0f um2 = %+.2f rows, at most 1" \
-        $placed_area [microns [expr {$sites * $site_dbu}]] [microns [expr {$rows * $row_dbu}]] $rows $sites \
-        [microns [expr {$aspect * $die_height}]] [microns $die_height] [microns $fixed_width] [microns $fixed_height] \
-        [expr {double($off) / $dbu / $dbu}] [expr {double($off) / $limit}]]
-}
+lassign [lmap value $::env(CORE_AREA) {expr {round($value * [$block getDbUnitsPerMicron])}}] core_x0 core_y0 core_x1 core_y1
+set core_area [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set room [expr {$bound / 100.0 * $core_area - $cell_area - $macro_area}]
+item [expr {$utilization <= $bound && [llength $missing_twins] == 0}] "netlist area" \
+    [format "(%.0f cells + %.0f macros) / %.0f core um2 = %.2f%%, at most %.1f%% (%.0f um2 %s it), %s%% at the freeze%s" \
+    $cell_area $macro_area $core_area $utilization $bound [expr {abs($room)}] [expr {$room < 0 ? "over" : "under"}] \
+    $::env(CORE_UTILIZATION) [expr {[llength $missing_twins] ? ", no scan twin of [lsort -unique $missing_twins]" : ""}]]
 ord::clear
 
-# utilization of the netlist as placed
-# Cells and macros are summed from their masters after the scan swap, so every flop counts at its scan
-# cell's area, and divided by the core area. Port buffers, the tree and repair come later and are not in.
-set plan_utilization 62.0
+# utilization of the database after the scan swap
+# The same bound on the laid core, with the scan cells in place. A flop left without scan fails it.
 read_db $::env(SCAN_DESIGN)
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -156,10 +107,9 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-item [expr {abs($utilization - $plan_utilization) <= 0.5 && $plain_flops == 0
-        && $::env(CORE_UTILIZATION) == $plan_utilization}] utilization \
-    [format "(%.0f cells + %.0f macros) / %.0f core um2 = %.2f%%, %d flops without scan, setting %s%%, plan %.0f%% +-0.5" \
-    $cell_area $macro_area $core_area $utilization $plain_flops $::env(CORE_UTILIZATION) $plan_utilization]
+item [expr {$utilization <= $bound && $plain_flops == 0}] utilization \
+    [format "(%.0f cells + %.0f macros) / %.0f core um2 = %.2f%%, %d flops without scan, at most %.1f%%" \
+    $cell_area $macro_area $core_area $utilization $plain_flops $bound]
 ord::clear
 
 # placed design
