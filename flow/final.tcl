@@ -7,6 +7,21 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
 
+# The spare islands' nets of detailed routing leave, which frees the way into each unconnected spare pin.
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_reach_* [$net getName]]} {
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $inst setDoNotTouch $held
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
 # The database and DEF are written first, since extraction drops the router's patches and the fill
 # leaves the session ahead of it.
 write_db $results/6_final.odb
@@ -62,3 +77,11 @@ report_checks -path_delay max -group_path_count 5 -digits 3 -format full_clock >
 report_checks -path_delay min -group_path_count 5 -digits 3 -format full_clock >> $reports/6_final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
 check_antennas -report_file $reports/6_final_antennas.rpt
+
+# spare pin access
+# It runs last and on the database as written, since it turns every net of the session into fixed shapes.
+source [file join [file dirname [info script]] spare_access.tcl]
+set blocked [spare_pins_without_access $results/6_final.odb $reports/6_final_spare_access.rpt]
+if {[llength $blocked] > 0} {
+    error "final: [llength $blocked] spare pins have no access point for the router: [join $blocked {, }]"
+}
