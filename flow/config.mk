@@ -39,14 +39,16 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbb
                         sg13g2_ebufn_* sg13g2_einvn_*
 
 # floorplan
-# The outline is fixed at RTL freeze (lower left and upper right corners in um). The floorplan check
-# sizes the netlist's own outline from the three settings after it and fails when that core differs
-# from this one by more than one row of area.
+# The outline is fixed at RTL freeze (lower left and upper right corners in um). It was sized then from
+# the three settings after it, which no stage reads since.
 export DIE_AREA = 0 0 2963.52 1481.76
 export CORE_AREA = 13.44 15.12 2950.08 1466.64
 export CORE_UTILIZATION = 62
 export DIE_ASPECT_RATIO = 2
 export CORE_MARGIN = 10
+# Most of the fixed core, in percent, that the synthesized netlist may fill with its flops at their scan
+# twins' area. The floorplan check fails above it.
+export FLOORPLAN_MAX_UTILIZATION = 63.0
 export PLACE_SITE = CoreSite
 export NORTH_BAND = 150
 export MACRO_PLACE_HALO = 8 8
@@ -79,7 +81,11 @@ export RESET_SYNC_REGION = 40
 export PORT_BUFFER_CELL = sg13g2_buf_4
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
-export SRAM_CLOCK_ADVANCE = 1.2
+# The SRAM's read takes 6.4 to 6.6 ns at the slow corner, so at 7.0 ns its clock pins are advanced
+# further. The address and write data had 2.0 ns to spare at 1.2 ns of advance.
+export SRAM_CLOCK_ADVANCE = 1.4
+# Rows next to a pin edge that take the GRAM and SRAM read data's capture flops
+export CAPTURE_ROWS = 4
 export SETUP_SLACK_MARGIN = 0.35
 export TNS_END_PERCENT = 100
 

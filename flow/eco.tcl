@@ -66,7 +66,11 @@ set before [worst_slacks]
 # 27% more capacitance than sign-off gives it, and is judged on that corner's own SPEF afterwards.
 set slow_rules $results/5_3_eco_slow.rules
 write_scaled_rules $::env(RCX_RULES) $slow_rules $::env(SLOW_RC_SCALE)
+#
+# Hold is mended only where it misses the margin. Left to itself the repair also pads every end that
+# meets it narrowly, which put about 1,500 buffers on the GRAM and SRAM ports' short paths at 7.0 ns.
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $slow_rules] \
     -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

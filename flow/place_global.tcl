@@ -24,7 +24,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+source [file join [file dirname [info script]] capture_place.tcl]
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The capture flops were held only while the rest was placed. Legalization and repair may move them.
+foreach inst $capture_flops {
+    $inst setPlacementStatus PLACED
+}
 
 # The spare flops are stitched with the rest, so the spares come ahead of stitching.
 source [file join [file dirname [info script]] spares.tcl]

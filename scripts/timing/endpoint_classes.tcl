@@ -55,7 +55,8 @@ foreach net [$block getNets] {
         incr routed_nets
     }
 }
-if {$routed_nets == 0} {
+# A SPEF of global-route estimates stands for the wires of a layout that is not routed yet.
+if {$routed_nets == 0 && ![info exists ::env(CLASS_ESTIMATED)] || $routed_nets == 0 && $::env(CLASS_ESTIMATED) ne "1"} {
     fail "$::env(ROUTED_DESIGN) has no routed net"
 }
 
