@@ -133,6 +133,80 @@ ports                         edge    reason
 ``clk``, ``rst_n``, test      east    clock root at the middle of the east edge
 ============================= ======= ===========================================
 
+Port and SRAM budgets at 7.0 ns
+-------------------------------
+
+At 7.0 ns the GRAM array keeps its 5.2 ns on each side, so the block has
+1.8 ns on the read data and on the GRAM outputs, against 2.8 ns at 8.0 ns.
+The SRAM's read takes 6.4 to 6.6 ns at the slow corner in its Liberty. These
+three paths were the closest to the clock in the baseline at 7.0 ns
+(runs/speed_baseline.rst), so their budgets are laid out here. The figures
+are from the worst path of each class at the slow corner on release 3.0's
+final layout (``make endpoint_classes``).
+
+The input delay counts from the mean register arrival taken late, and the
+capture flop's clock is taken early, so the 5% derates cost about a tenth of
+the 2.7 ns insertion on every port path. A port register with a short path
+also needs a hold cell, because the minimum input and output delays are 0
+and the same spread of the clock then works against hold at the fast corner.
+
+========================================== ============ ============
+GRAM read capture                          ns           left, ns
+========================================== ============ ============
+period less the input delay                7.0 - 5.2    1.800
+setup uncertainty                          0.240        1.560
+clock derates (2.748 late, 2.458 early)    0.290        1.270
+``sg13g2_sdfrbpq_2`` setup at ``D``        0.336        0.934
+port buffer and wire                       0.147        0.787
+hold cell (``sg13g2_dlygate4sd2_1``)       0.365        0.422
+========================================== ============ ============
+
+The capture flops are placed behind their pins (``flow/capture_place.tcl``).
+Before global placement each flop that takes a ``gram_rd_data`` bit is put
+in the four rows under the north edge at its pin's x, and it is held there
+while the rest is placed. Without this, 114 of the 120 flops went into the
+lane band toward their loads, up to 1,000 um from the pin, and the port
+buffer spent 0.35 to 0.56 ns on that wire. The long wire now lies behind the
+flop, on paths into the fetch scheduler that have a whole cycle. The pins
+are denser than the flops, which are 17 to 19 um wide, so a flop lies at most
+155 um across from its pin.
+
+Two other means were held in reserve and not needed. A late clock tap for
+the capture flops is limited by the port registers' window, read strictly as
+2% of the period (140 ps), and the flops would pay it back on every path
+that leaves them. A capture flop without the scan mux has less setup but
+would drop the bits from the scan chains.
+
+========================================== ============ ============
+GRAM outputs                               ns           left, ns
+========================================== ============ ============
+period less the output delay               7.0 - 5.2    1.800
+setup uncertainty                          0.240        1.560
+clock derates (2.692 late, 2.481 early)    0.211        1.349
+``sg13g2_sdfrbpq_1`` clock to ``Q``        0.375        0.974
+hold cell and output buffer                0.278        0.696
+common clock path credit                   0.040        0.736
+========================================== ============ ============
+
+========================================== ============ ============
+SRAM read                                  ns           left, ns
+========================================== ============ ============
+period                                     7.0          7.000
+setup uncertainty                          0.240        6.760
+``sg13g2_sdfrbpq_1`` setup at ``D``        0.319        6.441
+SRAM clock to ``A_DOUT``, derated          6.774        -0.333
+clock advance as timed (1.177 to 2.439)    1.262        0.929
+common clock path credit                   0.097        1.026
+========================================== ============ ============
+
+The SRAM read is closed by its clock advance, now 1.4 ns where it was
+1.2, and by placing the 60 read data flops of each SRAM in the rows along its
+pin edge, at the x of their pins. The address and write data paths into the
+SRAM had 2.0 ns to spare at placement with 1.2 ns of advance, and 2.3 ns
+with 1.4 ns once the capture flops were placed, so the extra 0.2 ns costs
+them nothing that matters. In the baseline the read data crossed up to
+732 um to its flop behind two inverters.
+
 Clocks
 ------
 
@@ -159,8 +233,8 @@ steps, each against one cause of the skew that release 2.0 left
 
 After global routing, every clock driver whose edge is slower than 0.15 ns
 at the slow corner is taken one size up before timing repair, the spare
-branch included. The SRAM clock pins sit on earlier taps, about 1.2 ns ahead
-of the flops around them (1.19 to 1.24 ns at the tree stage), so that the
+branch included. The SRAM clock pins sit on earlier taps, about 1.4 ns ahead
+of the flops around them (1.39 to 1.41 ns at the tree stage of release 3.0), so that the
 SRAM read meets setup and the SRAM's input hold is met without hundreds of
 hold buffers. ``hclk`` has its own small tree, with delay cells at its root
 that bring its mean arrival behind ``clk``'s. Every register bank and pipeline
