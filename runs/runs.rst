@@ -55,6 +55,10 @@ E3   21:00 R6's layout, ECO at fd22742    ECO GDS       --       --     --     -
 E4   21:18 E3, splice fix 2c5f580         ECO GDS       --       --     --     --       0   2.80        eco_unmapped
 S3   21:26 E4 layout                      ECO sign-off  +0.823   0      0.061  --       0   2.80        eco_unmapped
 R7   22:19 commit 6418673, clean checkout ECO sign-off  +0.823   0      0.061  --       0   2.80        release_2.2
+F0   01:41 RTL ec4322c at 7.0 ns          GDS, timing   +0.181   0      0.039  --       0   2.86        speed_baseline
+F1   01:58 F0, capture flops, advance 1.4 GDS, timing   +0.431   0      0.070  --       0   2.84        speed_closure
+F2   02:06 F1's route, hold not padded    GDS           --       --     --     --       0   2.83        speed_closure
+F3   02:09 commit be3e95a, main build     GDS, timing   +0.421   0      0.043  --       0   2.83        speed_closure
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -117,3 +121,8 @@ edge is over its real capacity. The edges lie at the mouth of the west street
 beside ``u_lb0``, where the fill data of ``u_lbuf_ctrl`` and the host
 formatter's beat registers cross. Detailed routing ended with 0 violations.
 
+
+F0 to F3 build release 3.0 at 7.0 ns. Their setup and hold are from
+``signoff run --only slack,electrical,clocks`` on each layout. F1 and F2 ran
+in work trees of their own, and F2 repeated only F1's routed repair and the
+stages after it.
