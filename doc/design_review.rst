@@ -415,3 +415,62 @@ began. Each finding has a fix and a test or run.
      - The ECO's function checks need only the sources and run beside the
        layout chain, two jobs at a time.
      - The clean-clone CI time in runs/release_2.2.rst.
+
+Release 3.0 plan review
+-----------------------
+
+The plan for release 3.0, the 7.0 ns speed grade, was reviewed before the
+work began. Each finding has a fix and a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The floorplan check fails on any 3.0 netlist, because it holds the
+       netlist's own 62% outline within one row (0.26% of cell area) of the
+       fixed one.
+     - high
+     - The bound is restated on the fixed core: the synthesized netlist,
+       flops at their scan twins' area, fills at most 63.0% of it. The
+       floorplan document derives it.
+     - ``make floorplan_check`` in CI and in ``make signoff`` (62.20% on the
+       7.0 ns netlist), and ``make floorplan_check_bad_input``, which sees it
+       fail at 64.28% (runs/floorplan_check_bad_input.txt).
+   * - P2
+     - The GRAM read capture has about zero margin at 7.0 ns and is already
+       at the pins.
+     - high
+     - Its budget is derived in the floorplan document. The baseline showed
+       that 114 of the 120 capture flops were not at the pins but in the lane
+       band, so they are now placed behind their pins before global
+       placement. The late clock tap and a capture flop without the scan mux
+       were not needed.
+     - Sign-off's slack and clocks checks (port registers within 0.093 ns of
+       their mean against 0.140), runs/speed_baseline.rst and
+       runs/speed_closure.rst (+0.237 ns to +0.422 ns), the release record.
+   * - P3
+     - A global-route baseline cannot be compared with routed figures.
+     - medium
+     - The baseline was routed and extracted, and read at global route,
+       routed and final, so that the global route's offset is measured by
+       class.
+     - runs/speed_baseline.rst, section Global route against routing.
+   * - P4
+     - A period set by plusarg fails sign-off's bench check.
+     - medium
+     - ``clk`` is 7.0 ns in the design list, and the bench runs carry no
+       period plusarg.
+     - Sign-off's bench check.
+   * - P5
+     - The latency was stated from the line-buffer read.
+     - low
+     - The integration notes count the 10 cycles from the ``clk`` edge that
+       samples ``tcon_line_start`` to beat 0, as the specification does.
+     - The bench's latency check on the RTL and on the final netlist
+       (sign-off's bench and gatesim).

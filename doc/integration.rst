@@ -4,6 +4,59 @@ Integration notes
 These notes are for the chip team that places the scaler next to the GRAM
 array, the DSI receiver, the timing controller and the source drivers.
 
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade: ``clk`` runs at 7.0 ns (142.9 MHz), so four
+pixels a cycle give 571 Mpixel/s. It is a full-layer release of release
+2.2's function, with the ERROR responses of release 2.2 in the RTL. The
+outline, the pins and their order, the register map, the port behaviour
+cycle for cycle and the latency are release 2.2's. The latency is 10
+cycles from the ``clk`` edge that samples ``tcon_line_start`` to beat 0 on
+the source-driver bus (specification, Scan-out), so the timing controller
+issues line start as far ahead as before. The sign-off configuration's
+``[frozen]`` table holds pins, pin order and outline against release 2.0's
+final DEF, and ``make pin_table`` checks the pin table against it.
+
+For the chip:
+
+* The chip changes the clock only: ``clk`` at 7.0 ns with the same 0.24 ns
+  setup and 0.05 ns hold uncertainty. ``hclk`` stays at 20 ns and scan shift
+  at 40 ns on both clocks.
+* The port budgets are the same in nanoseconds, so the block's share
+  shrinks with the period. The GRAM array keeps 5.2 ns on each side, which
+  leaves the block 1.8 ns on ``gram_rd_data`` and on the GRAM outputs. The
+  source-driver bus keeps 3.6 ns, the host stream 3.2 ns and the AHB slave
+  9.0 ns on ``hclk``. The worst slack of each at the slow corner is in the
+  table below.
+* Every view changes (netlist, parasitics, timing views, SDC at 7.0 ns);
+  take them from ``make handoff``. The clock insertion at the slow corner is
+  about 2.61 ns at the ``clk`` registers (1.14 ns fast), and the SRAM clock
+  pins are tapped about 1.4 ns ahead of them.
+* Power on the sign-off workload is 100.3 mW at 7.0 ns, against 86.5 mW
+  for release 2.2 at 8.0 ns (section Power below).
+* The spare cells are new cells of a new layout, 32 islands with nothing
+  used, and every spare pin has an access point for the router (section
+  Spare cells).
+
+=========================== ========== ========== ==========================================
+port group                  inside     slack      worst endpoint
+                            block, ns  ns
+=========================== ========== ========== ==========================================
+``gram_rd_data`` in         1.8        +0.422     ``u_gram_if.rd_data[81]``
+GRAM outputs                1.8        +0.736     ``gram_rd_addr[10]``
+``tcon_*`` in               3.4        +0.837     ``u_lbuf_ctrl.lb_men[2]``
+``sd_*`` out                3.4        +1.045     ``sd_data[78]``
+host stream in              3.8        +0.820     ``u_host_fmt.u_head_gate`` enable
+``host_ready`` out          3.8        +2.519     ``host_ready``
+AHB in (``hclk``)           11.0       +4.989     ``u_ahb_regs.hrdata[5]`` from ``haddr[5]``
+AHB out (``hclk``)          11.0       +9.374     ``hreadyout``
+=========================== ========== ========== ==========================================
+
+The slacks are the slow corner's on release 3.0's final layout with the
+flow's extraction (run F3, ``make endpoint_classes``), from which sign-off
+read the worst setup slack within 2 ps (+0.421 ns).
+
 Release 2.2
 -----------
 
@@ -86,7 +139,7 @@ Release 1.1 added ``CTRL.BLANK`` as an ECO on release 1.0's routed database
 Views
 -----
 
-``make handoff`` builds the views of release 2.0 from its routed layout into
+``make handoff`` builds the views of release 3.0 from its routed layout into
 ``build/handoff`` and then reads them all back in a fresh session. It takes
 about a minute.
 
@@ -238,19 +291,14 @@ spare                   cell               x, y (um)      function in release 2.
                                                           response registers' nand2
 ======================= ================== ============== ==============================
 
-What remains for a later change:
-
-============ ===================================================================
-islands      spares left
-============ ===================================================================
-00 to 16,    every gate and flop of the island (2 ``inv_1``, 2 ``nand2_1``,
-18 to 31     2 ``nor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``,
-             ``buf_4`` and 2 scan flops)
-17           ``spare_17_5_nor2_1``, ``spare_17_6_mux2_1``, ``spare_17_9_xor2_1``,
-             ``spare_17_10_buf_4`` and the two scan flops; ``spare_17_0_inv_1``
-             is placed but its output pin lies under release 2.1's Metal2 wires
-             and has no access point for the router
-============ ===================================================================
+Release 3.0 is a new layout, so its spares are all unused: 32 whole
+islands. Each island's unconnected spare pins are routed on a net of their
+own during detailed routing, which the final stage removes, so that other
+nets leave a way into every pin. The final stage then asks the router's
+access search for every spare pin and stops on one without an access point
+(run F3: 0 of 416 unconnected pins without one). In release 2.1's layout,
+which had no such nets, 24 spare pins had none, ``spare_17_0_inv_1``'s
+output among them.
 
 The ECO's inputs were release 2.1's own address decodes, tapped at a cell
 pin on Metal1 with their old wire kept, so the wires above Metal3 of the
@@ -299,8 +347,25 @@ the synchronized request holds it still. ``rst_n`` is synchronized inside the bl
 Power
 -----
 
-Release 2.1 draws 86.5 mW on the sign-off workload at the typical corner
-(run W6, runs/clock_skew.rst), release 2.0 88.8 mW and release 1.1 114.3 mW
+Release 3.0 draws 100.3 mW on the sign-off workload at the typical corner
+and 7.0 ns. At the same energy per pixel, release 2.1's 86.5 mW at 8.0 ns
+(run W6, runs/clock_skew.rst) would be 98.9 mW. The 1.4 mW above that is
+mostly the clock tree, with 4,009 buffers and inverters against 3,798, while
+the hold cells fell from 782 to 548.
+
+============================= ========= ========= =================
+group                         2.1 mW    3.0 mW    2.1 mW x 8/7
+============================= ========= ========= =================
+flip-flops                    44.8      51.3      51.2
+clock tree buffers, inverters 13.3      16.7      15.2
+combinational logic           17.9      20.2      20.5
+SRAMs                         9.5       10.8      10.9
+hold cells                    0.3       0.6       0.3
+clock gates                   0.6       0.7       0.7
+total                         86.5      100.3     98.9
+============================= ========= ========= =================
+
+Release 2.0 drew 88.8 mW and release 1.1 114.3 mW at 8.0 ns
 (runs/release_2.0.rst). About a third of
 that workload's beats are native, and the saving comes mostly from lanes
 resting on them, so a frame that is scaled throughout gains little from

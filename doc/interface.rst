@@ -13,7 +13,7 @@ Every output but ``scan_out`` comes straight from a flip-flop.
 ======================== ===== ===== ======= ====================================================
 port                     dir   width clock   use
 ======================== ===== ===== ======= ====================================================
-``clk``                  in    1             main clock, 8 ns
+``clk``                  in    1             main clock, 7.0 ns (8 ns up to release 2.2)
 ``rst_n``                in    1             ``clk`` domain reset, active low, asynchronous
 ``hclk``                 in    1             fabric clock, 20 ns, asynchronous to ``clk``
 ``hresetn``              in    1     hclk    ``hclk`` domain reset, active low, released on ``hclk``

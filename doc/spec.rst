@@ -6,8 +6,9 @@ pixels into the frame memory (GRAM) of the neighbouring array block, reads them
 back line by line, doubles the low-resolution content in both directions by
 edge-directed interpolation, merges it with the regions stored at native
 resolution and drives the source-driver bus with four pixels per cycle. It runs
-on ``clk`` at 125 MHz (8 ns) on IHP SG13G2, with an AHB-Lite register port on
-``hclk`` at 50 MHz. The ports and registers are given in the interface
+on ``clk`` at 142.9 MHz (7.0 ns) on IHP SG13G2 from release 3.0, 125 MHz
+(8 ns) up to release 2.2, with an AHB-Lite register port on ``hclk`` at
+50 MHz. At four pixels a cycle the 7.0 ns grade carries 571 Mpixel/s. The ports and registers are given in the interface
 specification (doc/interface.rst). The requirements are the Statement of Work
 for Ullswater-SCL.
 
