@@ -151,7 +151,7 @@ $(PNR_DIR)/6_1_fill.inputs: flow/fill.tcl $(STAGE_TCL) $(PNR_DIR)/5_3_eco.odb $(
 $(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/6_1_fill.inputs
 	$(call run_stage,6_1_fill,flow/fill.tcl)
 
-$(PNR_DIR)/6_final.inputs: flow/final.tcl flow/spare_access.tcl $(STAGE_TCL) $(PNR_DIR)/6_1_fill.odb $(SDC_FILE) \
+$(PNR_DIR)/6_final.inputs: flow/final.tcl flow/spare_access.tcl tools/router_access.tcl $(STAGE_TCL) $(PNR_DIR)/6_1_fill.odb $(SDC_FILE) \
     $(SHIFT_SDC_FILE) FORCE
 	$(call stage_inputs,$(KIT_SETTINGS) $(FINAL_SETTINGS))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.inputs

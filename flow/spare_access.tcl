@@ -6,6 +6,8 @@
 # and the unconnected spare pins are put on a net for each island. A spare pin on a net is reached
 # by that net's own wire, which the router drew clean against the others, so an ECO that moves the
 # pin to a new net can land where that wire did.
+source [file join [file dirname [info script]] .. tools router_access.tcl]
+
 proc spare_pins_without_access {design report_file} {
     ord::clear
     read_db $design
@@ -77,10 +79,9 @@ proc spare_pins_without_access {design report_file} {
         incr held_nets
     }
 
-    # The router looks for a way into every pin of the nets that it routes before it routes any. It
-    # names each pin without one in a warning (DRT-0074) and the last in the error that stops it
-    # (DRT-0073), with the count of all, but gives at most 20 such warnings a call. The pins that it
-    # named leave their net and it is asked again until every pin without access is named.
+    # The router looks for a way into every pin of the nets that it routes before it routes any, and
+    # names at most 20 pins without one a call. The pins that it named leave their net and it is asked
+    # again until every pin without access is named.
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set blocked {}
     set untested [dict keys $loose]
@@ -135,24 +136,21 @@ proc spare_pins_without_access {design report_file} {
             -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)} message]
         set log [utl::teeStringEnd]
 
+        lassign [router_access_failures $log $failed $message] all_named count
         set named {}
-        foreach line [split $log \n] {
-            if {[regexp {\[(WARNING DRT-0074|ERROR DRT-0073)\] No access point for (\S+) } $line -> code pin]
-                    && $pin ne $partner} {
-                if {![dict exists $loose $pin]} {
-                    error "spare_access: the router names $pin, which is no unconnected spare pin"
-                }
-                lappend named $pin
+        foreach pin $all_named {
+            if {$pin eq $partner} {
+                continue
             }
+            if {![dict exists $loose $pin]} {
+                error "spare_access: the router names $pin, which is no unconnected spare pin"
+            }
+            lappend named $pin
         }
-        set count [llength $named]
-        if {$failed} {
-            if {![regexp {\[ERROR DRT-0073\][^\n]* ([0-9]+) pins have none} $log -> count]} {
-                error "spare_access: the router stopped on something other than access: $message"
-            }
-            if {$partner ne ""} {
-                incr count -1
-            }
+        if {$failed && $partner ne ""} {
+            incr count -1
+        } elseif {!$failed} {
+            set count [llength $named]
         }
         if {[llength $named] == 0 && $count > 0} {
             error "spare_access: the router counts $count pins without access and names none"

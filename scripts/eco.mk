@@ -117,7 +117,7 @@ $(ECO_PNR_DIR)/6_1_fill.inputs: eco/fill.tcl $(STAGE_TCL) $(ECO_PNR_DIR)/8_3_spl
 $(ECO_PNR_DIR)/6_1_fill.odb: $(ECO_PNR_DIR)/6_1_fill.inputs
 	$(call eco_stage,8_4_fill,eco/fill.tcl,6_1_fill.odb)
 
-$(ECO_PNR_DIR)/6_final.inputs: flow/final.tcl flow/spare_access.tcl $(STAGE_TCL) $(ECO_PNR_DIR)/6_1_fill.odb eco_src FORCE
+$(ECO_PNR_DIR)/6_final.inputs: flow/final.tcl flow/spare_access.tcl tools/router_access.tcl $(STAGE_TCL) $(ECO_PNR_DIR)/6_1_fill.odb eco_src FORCE
 	$(call eco_inputs,$(KIT_SETTINGS) $(FINAL_SETTINGS))
 $(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_DIR)/6_final.inputs
 	$(call eco_stage,6_final,flow/final.tcl,6_final.odb)
