@@ -59,6 +59,7 @@ F0   01:41 RTL ec4322c at 7.0 ns          GDS, timing   +0.181   0      0.039  -
 F1   01:58 F0, capture flops, advance 1.4 GDS, timing   +0.431   0      0.070  --       0   2.84        speed_closure
 F2   02:06 F1's route, hold not padded    GDS           --       --     --     --       0   2.83        speed_closure
 F3   02:09 commit be3e95a, main build     GDS, timing   +0.421   0      0.043  --       0   2.83        speed_closure
+S4   02:33 F3 layout, --record            sign-off      +0.421   0      0.043  --       0   2.83        speed_closure
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -123,6 +124,8 @@ formatter's beat registers cross. Detailed routing ended with 0 violations.
 
 
 F0 to F3 build release 3.0 at 7.0 ns. Their setup and hold are from
-``signoff run --only slack,electrical,clocks`` on each layout. F1 and F2 ran
+``signoff run --only slack,electrical,clocks`` on each layout. S4 ran every
+check but rtl on F3's layout with ``--record`` (30 passed; rebuilt, levels
+and record not applicable) and wrote runs/signoff.csv. F1 and F2 ran
 in work trees of their own, and F2 repeated only F1's routed repair and the
 stages after it.

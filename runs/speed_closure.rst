@@ -91,3 +91,25 @@ against the limit of 1.2. In F3 it is 0.943 ns, with stage 2 the tightest
 F3 with one.
 
 No register was retimed or cloned, and no pipeline stage was added.
+
+Run S4 then ran every sign-off check but rtl on F3's layout with
+``--record``, and renewed runs/signoff.csv from it:
+
+.. code-block:: text
+
+    PASS  lock, design, size, structure, bench (16 of 16), coverage, crossings, gatesim (24 of 24),
+          mutants, macros, corners (12 of 12), slack (42 of 42), power, constrained, clocks (16 of 16),
+          exceptions, routing, sdc, ir, equiv, placement, grid, antenna, frozen, lvs, drc, electrical,
+          faults (8 of 8)
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_pixels_per_cycle=4 bench_latency_cycles=10 bench_cycles=9937 synth_cells=93338
+             die_area_um2=4.3912e+06 core_area_um2=4.2626e+06 cell_area_um2=1.9332e+06
+             wire_length_um=7.6683e+06 power_mw=100.3 period_ns=7 setup_slack_ns=0.42058
+             hold_slack_ns=0.043415 throughput_mpixel_s=571.43
+    SIGNOFF PARTIAL scaler (not signed off): 30 passed; not applicable: rebuilt, levels, record; not run: rtl
+
+The goals were throughput 571.43 Mpixel/s (at least 570), latency 10 cycles
+(at most 13), die area 4.391 mm2 (4.25 to 4.60), clock skew 0.143 ns (at
+most 0.20) and power 100.3 mW (at most 105.0). Every own check passed on
+the same layout (``make -k own_checks``, 150 s).
