@@ -109,9 +109,11 @@ one row of core at 62% (old rule)   6,882 um2, 0.26% of the cells and macros
 bound                               63.0% of 4,262,592 = 2,685,433 um2
 room above the freeze               42,514 um2, 1.6% of the cells and macros
                                     (2.4% of the standard cells)
+release 3.0, synthesized at 7.0 ns  1,750,582 + 900,614 = 2,651,196 um2, 62.20%
+                                    (34,236 um2 under the bound)
+release 3.0, routed (run F3)        2,833,772 um2, 66.48%, with the port
+                                    buffers, the tree, hold cells and repair
 =================================== ==========================================
-
-The routed utilization of release 3.0 is given in the release record.
 
 The same bound is read on the database after the scan swap, over its laid
 core, and the check fails there on any flop left without scan. It also checks
