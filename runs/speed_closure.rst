@@ -92,6 +92,22 @@ F3 with one.
 
 No register was retimed or cloned, and no pipeline stage was added.
 
+Settings changed
+----------------
+
+============================== ============== ==============================================
+setting                        value          reason
+============================== ============== ==============================================
+``SRAM_CLOCK_ADVANCE``         1.2 to 1.4 ns  the SRAM read takes 6.4 to 6.6 ns at slow;
+                                              its inputs had 2.0 ns to spare
+``CAPTURE_ROWS``               4 (new)        rows that take the GRAM and SRAM capture
+                                              flops next to the pin edge
+routed repair's hold step      only misses    ``-hold_missed_only`` in ``flow/eco.tcl``: no
+                                              padding of ends that meet the margin, which
+                                              cost 1,519 buffers in F1
+``FLOORPLAN_MAX_UTILIZATION``  63.0 (new)     the floorplan check's bound on the fixed core
+============================== ============== ==============================================
+
 Run S4 then ran every sign-off check but rtl on F3's layout with
 ``--record``, and renewed runs/signoff.csv from it:
 
