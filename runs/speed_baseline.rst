@@ -127,6 +127,8 @@ Other findings
 The routed repair had to run, since setup was under its 0.35 ns margin, and
 its hold step then padded 1,465 endpoints that already met the 0.03 ns hold
 margin, with 1,377 buffers. The final layout held 3,640 hold cells against
-782 in release 2.1. The repair also moved the clock of
-``u_host_fmt.head_valid`` 0.277 ns behind the port registers' mean, against
-0.064 ns in release 2.1. Both are taken up in runs/speed_closure.rst.
+782 in release 2.1. The clock of ``u_host_fmt.head_valid`` also came 0.277 ns
+behind the port registers' mean at the slow corner, against 0.064 ns in
+release 2.1 and 0.140 ns at 2% of the period. Its cause was not traced, since
+F1 and F3 read 0.082 and 0.093 ns (runs/speed_closure.rst), where the hold
+padding is taken up too.
