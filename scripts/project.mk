@@ -43,8 +43,22 @@ signoff: $(PNR_DIR)/6_final.gds equiv equiv_final pin_table release_2.2
 	$(MAKE) -k own_checks || status=1; \
 	exit $$status
 
-signoff_release:
+# The faults check copies the project once a fault, and a full disk broke their bench builds in run
+# R8, so the run does not start with less free space than this in the build folder.
+SIGNOFF_MIN_FREE_GB ?= 40
+
+signoff_release: disk_space
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/scaler
+
+.PHONY: disk_space
+disk_space:
+	@mkdir -p $(BUILD_DIR)
+	@free=$$(df --output=avail -BG $(BUILD_DIR)/ | tail -n 1 | tr -dc 0-9); \
+	    if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_MIN_FREE_GB) ]; then \
+	        echo "disk_space: FAIL, $${free:-unknown} GB free under $(BUILD_DIR), at least $(SIGNOFF_MIN_FREE_GB) GB needed"; \
+	        exit 1; \
+	    fi; \
+	    echo "disk_space: PASS, $$free GB free under $(BUILD_DIR)"
 
 equiv_final: $(PNR_DIR)/6_final.odb
 
