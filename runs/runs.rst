@@ -60,6 +60,8 @@ F1   01:58 F0, capture flops, advance 1.4 GDS, timing   +0.431   0      0.070  -
 F2   02:06 F1's route, hold not padded    GDS           --       --     --     --       0   2.83        speed_closure
 F3   02:09 commit be3e95a, main build     GDS, timing   +0.421   0      0.043  --       0   2.83        speed_closure
 S4   02:33 F3 layout, --record            sign-off      +0.421   0      0.043  --       0   2.83        speed_closure
+R8   03:26 commit 00c625e, clean checkout sign-off      +0.421   0      0.043  --       0   2.83        release_3.0
+S5   05:57 R8's build, faults alone       faults        --       --     --     --       --  --          release_3.0
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -129,3 +131,7 @@ check but rtl on F3's layout with ``--record`` (30 passed; rebuilt, levels
 and record not applicable) and wrote runs/signoff.csv. F1 and F2 ran
 in work trees of their own, and F2 repeated only F1's routed repair and the
 stages after it.
+
+R8 was ``make signoff`` of release 3.0 and ended in SIGNOFF FAIL on the
+faults check alone, with the disk nearly full. S5 ran that check alone on
+R8's build after space was freed and caught 8 of 8 faults.

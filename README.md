@@ -23,10 +23,16 @@ placed behind their pins, and the SRAM clock advance went from 1.2 to 1.4 ns
 [doc/floorplan.rst](doc/floorplan.rst)). No pipeline stage was added and no
 register retimed.
 
-Release 3.0 is not signed off yet. Its layout (run F3 in the main build)
-passed every sign-off check but rtl in run S4 (30 checks, goals and frozen
-included) and every own check. The whole `make signoff` from a clean
-checkout, which adds the rtl check, is the release run still to come.
+Release 3.0 is not signed off. Run R8, a whole `make signoff` from a clean
+checkout of commit 00c625e (2 h 25 min), rebuilt the layout byte for byte
+as in run F3, rebuilt releases 2.0 and 2.2 from their commits, passed 31
+sign-off checks with `--release`, the rtl check and the goals among them,
+and every own check, but ended in **SIGNOFF FAIL** on the faults check. Five
+of the eight fault copies could not build the bench while the disk was
+nearly full. Run S5, the faults check alone on R8's build with the disk
+freed, caught all eight. So every check has passed on release 3.0's layout,
+but not in one run ([runs/release_3.0.rst](runs/release_3.0.rst)). `make
+signoff` now refuses to start sign-off with under 40 GB free.
 
 ## Releases
 
@@ -37,7 +43,7 @@ checkout, which adds the rtl check, is the release run still to come.
 | 2.0 | power respin, spare cells | e18e053 | run R5, SIGNOFF FAIL on the clock-skew goal alone | `make release_2.0` |
 | 2.1 | 2.0 with the clock tree closed | c91d294 | run R6, SIGNOFF PASS | `make release_2.1` |
 | 2.2 | ERROR for unmapped offsets and `STATUS` writes, as a metal-only ECO on 2.1 | 6418673 | run R7, SIGNOFF PASS | `make release_2.2` |
-| 3.0 | the 7.0 ns speed grade of 2.2 | -- | not yet run | `make gds` (the main flow), and `make signoff` for the whole run |
+| 3.0 | the 7.0 ns speed grade of 2.2 | 00c625e | run R8, SIGNOFF FAIL on the faults check alone (full disk); faults 8 of 8 in run S5 | `make gds` (the main flow), and `make signoff` for the whole run |
 
 `make release_1.0` to `make release_2.2` take the files of the release's
 commit into `build/releases` and run its own make command there, `make
@@ -52,12 +58,12 @@ well. No md5 was recorded for release 1.0, so its DEF's md5 is only printed.
 
 ## Targets and results
 
-Release 3.0's figures are from run F3's layout (commit be3e95a; the later
-commits change no stage's output): sign-off figures from run S4, own checks
-from `make -k own_checks` on the same layout, port slack from `make
-endpoint_classes`. Release 2.2's are from run R7
-([runs/release_2.2.rst](runs/release_2.2.rst),
-[runs/speed_closure.rst](runs/speed_closure.rst)).
+Release 3.0's figures are from run R8 (`make signoff` from a clean checkout
+of commit 00c625e), whose layout is run F3's byte for byte, and port slack
+from `make endpoint_classes` on that layout. Release 2.2's are from run R7
+([runs/release_3.0.rst](runs/release_3.0.rst),
+[runs/speed_closure.rst](runs/speed_closure.rst),
+[runs/release_2.2.rst](runs/release_2.2.rst)).
 
 | target | required | release 3.0 at 7.0 ns | release 2.2 at 8.0 ns | source |
 | --- | --- | --- | --- | --- |
@@ -80,7 +86,7 @@ endpoint_classes`. Release 2.2's are from run R7
 | scan | full scan, clock gating throughout | 15,922 scan flops in 32 chains shifted end to end | the same | `make scan_shift` |
 | four-state start | no control output unknown after reset | passes on RTL and the final netlist | passes | `make xcheck` |
 | bench | self-checking, coverage and mutants | 12 runs pass at 7.0 ns; 99.8% lines, 99.5% branches; mutants 100% and 95% on control; 8 of 8 planted decode faults caught | the same at 8.0 ns | sign-off bench, coverage, mutants, faults |
-| equivalence | final netlist equal to the RTL | proved (sign-off equiv, `make equiv equiv_final`), the rtl check not yet run | proved | sign-off equiv and rtl, eqcheck |
+| equivalence | final netlist equal to the RTL | proved (sign-off equiv, `make equiv equiv_final`); sign-off rtl passes, 943 of 49,589 points on random cycles | proved | sign-off equiv and rtl, eqcheck |
 
 ## Power by group
 
@@ -115,7 +121,8 @@ parasitic corners in [runs/parasitic_corners.rst](runs/parasitic_corners.rst).
 
 - The kit's extra DRC rules were not run on release 3.0 (`[decks] extra_rules = false`, as for every release run). They were last run on release 2.1's layout, clean apart from density ([runs/release_2.1.rst](runs/release_2.1.rst)). Density fails on the block alone, because TopMetal2 is left to the chip and the flow's metal fill does not reach the global 35%.
 - The SRAM macros are black boxes in DRC and LVS.
-- The rtl check has not been run on release 3.0. On release 2.2 it compared 942 of its 49,589 points on random cycles rather than by proof; `make equiv equiv_final` prove the whole netlist.
+- Release 3.0 has no single sign-off run that passes: R8 failed on the faults check with the disk full, and S5 passed that check alone on the same build. A whole sign-off run on R8's build (R9) was started and had not ended when work stopped.
+- The rtl check compares 943 of its 49,589 points on random cycles rather than by proof; `make equiv equiv_final` prove the whole netlist.
 - One control mutant survives in `rtl/lbuf.sv` (a write enable stuck at 1). It matters only when a line buffer is read and written in one cycle, which the fill schedule never does.
 - Capture in scan test must pulse one clock at a time ([doc/integration.rst](doc/integration.rst), Test).
 - The recipe for a spare flop in the integration notes is still untried. The ECO stage's scripts stay for the next change on release 3.0, with release 2.2's patches and gate list in `eco/example_2.2` as the worked example; they were not run on release 3.0, and the example's fault patches are written against release 2.2's tree, where the RTL patch lay in `eco/`.
@@ -139,7 +146,7 @@ An ECO on release 3.0 gets a configuration of its own beside it.
 | `make floorplan_check_bad_input`, `make spare_access_bad_input` | the floorplan check on a netlist over its bound, and the spare pin access check on a pin under a Metal2 shape, each passing only when the check fails |
 | `make eco_src`, `make eco_synth`, `make eco_layout` | the patched copy in `build/eco/src`, its synthesis, and the ECO's stages on the release's final database to `build/eco/pnr/6_final.gds`, for the change that `ECO_CHANGE=` names (a folder of patches and one spare-gate list, laid out as release 2.2's in `eco/example_2.2`). With no change named, every ECO target stops at once. |
 | `make eco_equiv`, `make eco_equiv_final` | the patched RTL proved equal to its synthesis, and the ECO's final netlist to that synthesis |
-| `make signoff` | the layout to GDS with both equivalence proofs from a clean checkout, release 2.0's final DEF from its commit for the pin table, `make release_2.2`, the whole sign-off run of `signoff/scaler.toml` with `--release`, and the own checks |
+| `make signoff` | a check of 40 GB free in `build/` (`SIGNOFF_MIN_FREE_GB`), the layout to GDS with both equivalence proofs from a clean checkout, release 2.0's final DEF from its commit for the pin table, `make release_2.2`, the whole sign-off run of `signoff/scaler.toml` with `--release`, and the own checks |
 | `make handoff` | release 3.0's GDS, LEF, Liberty and SPEF for each corner, the final netlist, a self-contained SDC for each mode and the stage-slack table in `build/handoff`, then reads the views back (`make eco_handoff` writes an ECO's views with its mask list in `build/eco/handoff`) |
 | `make mask_list` | the release's GDS against the ECO's, layer by layer, failing on a change outside Metal1 to Metal3 and their vias |
 | `make eco_timing`, `make eco_picture` | slack before and after the ECO at the registers that `eco/timing.tcl` names, and the pictures of the ECO |
