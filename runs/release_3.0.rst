@@ -63,8 +63,9 @@ and ran the faults check alone on run R8's build, which caught all eight:
 
 So every check of sign-off has passed on release 3.0's layout, but not in one
 run, and release 3.0 is not signed off. Run R9, the whole sign-off run with
-``--release`` again on run R8's build, started at 05:57 and was still in the
-rtl check when work stopped. ``make signoff`` now checks that the build folder
+``--release`` again on run R8's build, started at 05:57 and had passed 22
+checks when it was stopped at 06:14 in its rtl check, which took 1 h 51 min
+in R8 and could not have ended before this work landed. ``make signoff`` now checks that the build folder
 has at least 40 GB free (``SIGNOFF_MIN_FREE_GB``) before the sign-off run
 starts, and fails at once otherwise; it was seen to fail with the bound set
 above the free space.

@@ -121,7 +121,7 @@ parasitic corners in [runs/parasitic_corners.rst](runs/parasitic_corners.rst).
 
 - The kit's extra DRC rules were not run on release 3.0 (`[decks] extra_rules = false`, as for every release run). They were last run on release 2.1's layout, clean apart from density ([runs/release_2.1.rst](runs/release_2.1.rst)). Density fails on the block alone, because TopMetal2 is left to the chip and the flow's metal fill does not reach the global 35%.
 - The SRAM macros are black boxes in DRC and LVS.
-- Release 3.0 has no single sign-off run that passes: R8 failed on the faults check with the disk full, and S5 passed that check alone on the same build. A whole sign-off run on R8's build (R9) was started and had not ended when work stopped.
+- Release 3.0 has no single sign-off run that passes: R8 failed on the faults check with the disk full, and S5 passed that check alone on the same build. A whole sign-off run on R8's build (R9) was stopped in its rtl check, which takes almost two hours, before work landed. The next step is one whole `make signoff`.
 - The rtl check compares 943 of its 49,589 points on random cycles rather than by proof; `make equiv equiv_final` prove the whole netlist.
 - One control mutant survives in `rtl/lbuf.sv` (a write enable stuck at 1). It matters only when a line buffer is read and written in one cycle, which the fill schedule never does.
 - Capture in scan test must pulse one clock at a time ([doc/integration.rst](doc/integration.rst), Test).
