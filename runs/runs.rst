@@ -62,6 +62,7 @@ F3   02:09 commit be3e95a, main build     GDS, timing   +0.421   0      0.043  -
 S4   02:33 F3 layout, --record            sign-off      +0.421   0      0.043  --       0   2.83        speed_closure
 R8   03:26 commit 00c625e, clean checkout sign-off      +0.421   0      0.043  --       0   2.83        release_3.0
 S5   05:57 R8's build, faults alone       faults        --       --     --     --       --  --          release_3.0
+R9   05:57 R8's build, --release again    stopped (rtl) +0.421   0      0.043  --       0   2.83        release_3.0
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -134,4 +135,5 @@ stages after it.
 
 R8 was ``make signoff`` of release 3.0 and ended in SIGNOFF FAIL on the
 faults check alone, with the disk nearly full. S5 ran that check alone on
-R8's build after space was freed and caught 8 of 8 faults.
+R8's build after space was freed and caught 8 of 8 faults. R9 ran the whole
+sign-off run again on R8's build and was stopped in its rtl check.
