@@ -107,7 +107,8 @@ Continuous integration
 ----------------------
 
 ``bash .ci/run`` on a clean clone of commit 24c6a8f, with HOME unset, passed
-in 1,377 s. The later commits change the final stage's access check only in
+in 1,377 s, and on a clean clone of commit 58b9314 (the disk check and the
+R8 record included) in 1,538 s. The later commits change the final stage's access check only in
 how it reads the router's messages (the final DEF is the same), add the disk
 check ahead of ``make signoff``'s sign-off run, and change documents.
 
