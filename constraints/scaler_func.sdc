@@ -63,8 +63,8 @@ set_output_delay {*}$fabric -max 9.0 [get_ports {hreadyout hresp hrdata*}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {hreadyout hresp hrdata*}]
 
 # clk domain reset
-# rst_n has no clock and reaches only the first flop of u_reset_sync, so its wire is bounded to one clk
-# period and it has no hold check.
+# rst_n has no clock and reaches only the first flops of u_reset_sync and of the register file's copy
+# on hclk, so its wire is bounded to one clk period and it has no hold check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -75,8 +75,9 @@ set request_sync [get_cells {u_cfg_sync.u_req_sync.meta*}]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
-# The staged set is a qualified crossing: it holds still from the request until the acknowledge is back,
-# and the clk domain copies it only inside that window. It gets the same one-period bound.
+# The staged set is a qualified crossing: it holds still while the request is up, and the clk domain
+# copies it only while the synchronized request is up and the acknowledge is down. It gets the same
+# one-period bound.
 set active_set [get_cells {
     u_cfg_sync.enable* u_cfg_sync.blank* u_cfg_sync.width_eighths* u_cfg_sync.height_halves* u_cfg_sync.lowres_*
     u_cfg_sync.edge_shift* u_cfg_sync.g_coef*.value* u_cfg_sync.g_region*.value*

@@ -8,12 +8,15 @@
 // response. Writes take hwdata at the end of the data phase, and reads
 // return a registered value in it. After hresetn has been low for four hclk
 // edges and the synchronized acknowledge is low, the staged set loads its
-// reset values, so the clk domain never copies a set that is changing.
+// reset values, so the clk domain never copies a set that is changing. We
+// also sample rst_n, because a reset of the clk domain undoes a copy that the
+// acknowledge may already have reported.
 module ahb_regs
   import scaler_pkg::*;
 (
   input  logic hclk,
   input  logic hresetn,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic hsel,
   input  logic [11:0] haddr,
@@ -99,6 +102,30 @@ module ahb_regs
     .q({scanning_sync, underrun_sync})
   );
 
+  // clk-domain reset
+  // The shortest rst_n, 4 clk cycles, spans an hclk edge at the rated clocks.
+  // The acknowledge that a reset clears takes up to two more edges to fall
+  // here, so it is ignored until then.
+  logic clk_running;
+  logic display_reset;
+  logic [1:0] reset_tail;
+  logic ack_stale;
+
+  sync_2ff u_rst_sync (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(clk_running)
+  );
+
+  assign display_reset = !clk_running;
+
+  always_ff @(posedge hclk) begin
+    reset_tail <= {reset_tail[0], display_reset};
+  end
+
+  assign ack_stale = display_reset | (|reset_tail);
+
   // reset load
   // These flops count hclk edges inside hresetn, so hresetn must not clear
   // them. Four low samples mean the clk domain has long since seen the
@@ -118,6 +145,7 @@ module ahb_regs
   logic take;
   logic bad_form;
   logic commit_set;
+  logic commit_pending;
   logic locked;
   logic error;
   logic refused;
@@ -130,7 +158,7 @@ module ahb_regs
   assign take = hsel & hready & htrans[1];
   assign bad_form = (hsize != 3'd2) | (haddr[1:0] != 2'd0);
   assign commit_set = data_write & (data_word == 10'(WORD_COMMIT)) & hwdata[0];
-  assign locked = commit_req | ack_sync | commit_set;
+  assign locked = commit_pending | commit_set;
   assign error = bad_form | (hwrite & is_staged(address_word) & locked);
 
   // A refused transfer gets the same ERROR response as an erroring one, and
@@ -172,13 +200,40 @@ module ahb_regs
   end
 
   // commit request
+  // The request stays up for ACK_HOLD edges of the synchronized acknowledge,
+  // and PENDING falls with it. A clk-domain reset up to about 20 clk cycles
+  // after the copy is seen here while the request is still up, so the clk
+  // domain copies the set again at its first frame start after the reset.
+  // A COMMIT that comes while the last acknowledge is still high waits for it
+  // to fall.
+  localparam int ACK_HOLD = 5;
+
+  logic [2:0] hold_count;
+  logic ack_valid;
+  logic release_req;
+
+  assign ack_valid = ack_sync & !ack_stale;
+  assign release_req = commit_req & ack_valid & (hold_count == 3'(ACK_HOLD - 1));
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       commit_req <= 1'b0;
-    end else if (ack_sync) begin
+      commit_pending <= 1'b0;
+      hold_count <= 3'd0;
+    end else if (release_req) begin
       commit_req <= 1'b0;
-    end else if (commit_set) begin
-      commit_req <= 1'b1;
+      commit_pending <= 1'b0;
+      hold_count <= 3'd0;
+    end else begin
+      if (commit_pending | commit_set) begin
+        commit_pending <= 1'b1;
+        commit_req <= commit_req | !ack_sync;
+      end
+      if (commit_req & ack_valid) begin
+        hold_count <= hold_count + 3'd1;
+      end else begin
+        hold_count <= 3'd0;
+      end
     end
   end
 
@@ -384,7 +439,7 @@ module ahb_regs
       end else if (address_word[6:4] == 3'd0) begin
         case (address_word[3:0])
           4'(WORD_CTRL): stored_value = {30'd0, ctrl_blank, ctrl_enable};
-          4'(WORD_STATUS): stored_value = {29'd0, scanning_sync, underrun_sync, commit_req | ack_sync | commit_set};
+          4'(WORD_STATUS): stored_value = {29'd0, scanning_sync, underrun_sync, locked};
           4'(WORD_GEOMETRY): stored_value = {4'd0, height_halves, 6'd0, width_eighths, 3'd0};
           4'(WORD_LOWRES_BASE): stored_value = {14'd0, lowres_base};
           4'(WORD_LOWRES_STRIDE): stored_value = {22'd0, lowres_stride};

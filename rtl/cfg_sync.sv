@@ -3,8 +3,8 @@
 // The commit request crosses through a two-flop synchronizer. When a frame
 // starts with the request up and the acknowledge down, we copy the whole staged
 // set in that cycle and raise the acknowledge, which falls again once the
-// request has. The staged set is held by the register file from the request
-// until the acknowledge returns, so the copy is a qualified crossing.
+// request has. The register file holds the staged set while the request is
+// up, so the copy is a qualified crossing.
 module cfg_sync
   import scaler_pkg::*;
 (

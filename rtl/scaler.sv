@@ -77,6 +77,7 @@ module scaler
   ahb_regs u_ahb_regs (
     .hclk(hclk),
     .hresetn(hresetn),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),

@@ -50,7 +50,7 @@ reason = "acknowledge and status back into the hclk domain"
 scheme = "qualified"
 from = ["u_ahb_regs.ctrl_enable", "u_ahb_regs.ctrl_blank", "u_ahb_regs.width_eighths", "u_ahb_regs.height_halves", "u_ahb_regs.lowres_base", "u_ahb_regs.lowres_stride", "u_ahb_regs.edge_shift", "u_ahb_regs.g_coef[*].value", "u_ahb_regs.g_region[*].base", "u_ahb_regs.g_region[*].enable", "u_ahb_regs.g_region[*].native", "u_ahb_regs.g_region[*].stride", "u_ahb_regs.g_region[*].x_end", "u_ahb_regs.g_region[*].x_start", "u_ahb_regs.g_region[*].y_end", "u_ahb_regs.g_region[*].y_start"]
 to = ["u_cfg_sync.enable", "u_cfg_sync.blank", "u_cfg_sync.width_eighths", "u_cfg_sync.height_halves", "u_cfg_sync.lowres_base", "u_cfg_sync.lowres_stride", "u_cfg_sync.edge_shift", "u_cfg_sync.g_coef[*].value", "u_cfg_sync.g_region[*].value"]
-reason = "the staged set is held while the request or the synchronized acknowledge is high, and the clk side copies it only in a cycle where the synchronized request is high"
+reason = "the staged set is held while the request is high, and the clk side copies it only in a cycle where the synchronized request is high and the acknowledge low; the request falls only while the acknowledge is high, and a write to the set takes two hclk cycles after that"
 
 # spare pixel bits and the transfer kind's low bit
 [[allow]]

@@ -133,6 +133,7 @@ module scaler_tb;
 
   longint edge_count = 0;
   longint frame_edge = 0;
+  longint take_edge = -100000;
   longint release_edge = 0;
   bit rst_q1 = 0;
   bit rst_q2 = 0;
@@ -196,6 +197,7 @@ module scaler_tb;
       underrun_state = skip_data || underrun_state != NONE ? MAYBE : NONE;
       if (pending_state == SURE)
         pending_state = MAYBE;
+      take_edge = edge_count;
     end
     armed = NONE;
     for (int c = 0; c < candidate_count; c++) begin
@@ -352,12 +354,20 @@ module scaler_tb;
     end
   endtask
 
-  // A commit that no frame start has taken is still requested after rst_n and
-  // lands at the first frame start after it. One already copied is copied
-  // again only if its request was still up.
+  // A commit that is still pending when rst_n falls lands at the first frame
+  // start after the reset, and STATUS.PENDING stays 1 until then. The
+  // acknowledge goes round two two-flop synchronizers, so a commit taken up to
+  // eight clk cycles before the reset is still pending. One taken earlier may
+  // have completed before the reset, which then clears its set.
   function automatic void reset_clk_model();
-    if (armed == NONE && pending_state != NONE)
-      armed = MAYBE;
+    if (armed == NONE && pending_state != NONE) begin
+      if (edge_count - take_edge <= 8) begin
+        armed = SURE;
+        pending_state = SURE;
+      end else begin
+        armed = MAYBE;
+      end
+    end
     clear_candidates(reset_regs);
     host_reset();
     span_open = 0;
