@@ -201,11 +201,11 @@ module ahb_regs
 
   // commit request
   // The request stays up for ACK_HOLD edges of the synchronized acknowledge,
-  // and PENDING falls with it. A clk-domain reset up to about 20 clk cycles
-  // after the copy is seen here while the request is still up, so the clk
-  // domain copies the set again at its first frame start after the reset.
-  // A COMMIT that comes while the last acknowledge is still high waits for it
-  // to fall.
+  // and PENDING falls with it. A clk-domain reset up to 11 clk cycles after
+  // the copy is seen here while the request is still up, so the clk domain
+  // copies the set again at its first frame start after the reset. A COMMIT
+  // that comes while the last acknowledge is still high waits for it to fall,
+  // or for a reset of the clk domain, which clears it.
   localparam int ACK_HOLD = 5;
 
   logic [2:0] hold_count;
@@ -227,7 +227,7 @@ module ahb_regs
     end else begin
       if (commit_pending | commit_set) begin
         commit_pending <= 1'b1;
-        commit_req <= commit_req | !ack_sync;
+        commit_req <= commit_req | !ack_sync | display_reset;
       end
       if (commit_req & ack_valid) begin
         hold_count <= hold_count + 3'd1;

@@ -48,12 +48,11 @@ module gram_if (
     end
   end
 
-  always_ff @(posedge rd_addr_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gram_rd_addr <= '0;
-    end else begin
-      gram_rd_addr <= rd_addr;
-    end
+  // The address and write data are qualified by their enables and keep no
+  // reset. Only the enables fall at the reset edge, on a branch of the reset
+  // that meets the port budget.
+  always_ff @(posedge rd_addr_clk) begin
+    gram_rd_addr <= rd_addr;
   end
 
   // read data
@@ -90,16 +89,10 @@ module gram_if (
     end
   end
 
-  always_ff @(posedge wr_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gram_wr_addr <= '0;
-      gram_wr_mask <= '0;
-      gram_wr_data <= '0;
-    end else begin
-      gram_wr_addr <= wr_addr;
-      gram_wr_mask <= wr_mask;
-      gram_wr_data <= wr_data;
-    end
+  always_ff @(posedge wr_clk) begin
+    gram_wr_addr <= wr_addr;
+    gram_wr_mask <= wr_mask;
+    gram_wr_data <= wr_data;
   end
 
 endmodule

@@ -34,19 +34,21 @@ module out_merge (
     end
   end
 
-  // The output flops all run on the free clock, so that they also take the
-  // reset at a clock edge. Gated data flops would keep a random start value in
-  // a two-state simulation that begins with the reset already low.
+  // The output flops all run on the free clock. sd_data keeps no reset,
+  // because merged is 0 from the first cycle in reset, so only the flags take
+  // the reset net, on a branch that meets the port budget.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sd_valid <= 1'b0;
       sd_line <= 1'b0;
-      sd_data <= '0;
     end else begin
       sd_valid <= beat_valid;
       sd_line <= beat_valid & beat_last;
-      sd_data <= merged;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sd_data <= merged;
   end
 
 endmodule
