@@ -78,6 +78,13 @@ export SPARE_TIE_FANOUT = 8
 # placement
 export PLACE_DENSITY = 0.70
 export RESET_SYNC_REGION = 40
+# flops whose clear pins take the reset's own branch (flow/place_global.tcl)
+export RESET_PORT_FLOPS = u_gram_if.gram_rd_en* u_gram_if.gram_wr_en* u_out_merge.sd_valid* u_out_merge.sd_line* \
+                          u_host_fmt.host_ready*
+export RESET_PORT_MUX_CELL = sg13g2_mux2_2
+export RESET_PORT_ROOT_CELL = sg13g2_inv_4
+export RESET_CHAIN_CELL = sg13g2_buf_16
+export RESET_CHAIN_STEP = 450
 export PORT_BUFFER_CELL = sg13g2_buf_4
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30

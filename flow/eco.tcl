@@ -69,6 +69,7 @@ write_scaled_rules $::env(RCX_RULES) $slow_rules $::env(SLOW_RC_SCALE)
 #
 # Hold is mended only where it misses the margin. Left to itself the repair also pads every end that
 # meets it narrowly, which put about 1,500 buffers on the GRAM and SRAM ports' short paths at 7.0 ns.
+source [file join $::flow_dir reset_eco_bounds.tcl]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $slow_rules] \

@@ -1,5 +1,6 @@
 # Kit views, corners and stage loading
 
+set ::flow_dir [file dirname [info script]]
 source [file join [file dirname [info script]] parasitics.tcl]
 
 read_lef $::env(LAYOUT_TECH_LEF)
@@ -27,17 +28,21 @@ set scan_twins {
 # Until the tree is built only the function is timed. Behind it the clocks are propagated, the port
 # budgets count from the tree's mean arrival, and the shift mode is timed beside the function so that
 # hold along the chains is repaired too.
-proc read_constraints {{clocks ideal}} {
+proc read_constraints {{clocks ideal} {reset_bounds 1}} {
     if {$clocks eq "propagated"} {
         set ::clock_tree_built 1
         set_mode func
         read_sdc $::env(SDC_FILE)
+        source [file join $::flow_dir reset_bounds.tcl]
         read_sdc -mode shift $::env(SHIFT_SDC_FILE)
         define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
         define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
         set_mode func
     } else {
         read_sdc $::env(SDC_FILE)
+        if {$reset_bounds} {
+            source [file join $::flow_dir reset_bounds.tcl]
+        }
     }
     set_corner_rc
     set_dont_use $::env(DONT_USE_CELLS)
@@ -57,6 +62,7 @@ proc time_extracted {spef} {
     read_corner_spefs $spef
     set_mode func
     read_sdc $::env(SDC_FILE)
+    source [file join $::flow_dir reset_bounds.tcl]
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)
     set_mode func
     read_corner_spefs $spef

@@ -1,27 +1,130 @@
 # Global placement and scan chains
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage 2_3_pdn
+
+# Global placement runs without the bounds on the reset's port branch. Missed by far before the
+# branch is placed, they took the timing weight from the GRAM outputs, whose flops then went to
+# their logic, 360 um from the pins.
+read_db $::env(RESULTS_DIR)/2_3_pdn.odb
+read_constraints ideal 0
 set_sram_clock_advance
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# reset synchronizer at the core centre
-# Its output resets every clk flop, over 15,000 of them, and its recovery paths were the longest in
-# the block when it sat by the rst_n pin at the east edge. From the centre its tree spans half the die.
+# reset synchronizer between the GRAM enable pins
+# host_ready, gram_rd_en, gram_wr_en, sd_valid and sd_line fall through their flops' clear pins at the
+# reset edge. That path starts at the synchronizer's clock pin and must reach the GRAM pins within
+# about 1.4 ns, the port budget less the clock's spread. On the domain's reset tree, over 15,000
+# pins, the five arrived up to 2.4 ns late (release 3.0 layout). So the synchronizer sits by the GRAM
+# enables, and the five clear pins get their own copy of the test-mode mux and the inverter behind it.
+# From placement on, reset_bounds.tcl bounds the assertion at their clear pins. The rest of the tree
+# keeps its recovery margin from here.
+set port_flops {}
+foreach pattern $::env(RESET_PORT_FLOPS) {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "reset: [llength $found] flops match $pattern, not one"
+    }
+    lappend port_flops {*}$found
+}
+set tree_net [[[lindex $port_flops 0] findITerm RESET_B] getNet]
+foreach flop $port_flops {
+    if {[[$flop findITerm RESET_B] getNet] ne $tree_net} {
+        error "reset: [$flop getName] is not on the reset tree"
+    }
+}
+set root [[$tree_net getFirstOutput] getInst]
+set mux [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$root getMaster] getName]] || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
+    error "reset: the tree starts at [$root getName] and [$mux getName], not at an inverter behind a mux"
+}
+
+# copies of the mux and the inverter
+set port_mux [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_PORT_MUX_CELL)] reset_port_mux]
+foreach pin {A0 A1 S} {
+    [$port_mux findITerm $pin] connect [[$mux findITerm $pin] getNet]
+}
+set port_select [odb::dbNet_create $block reset_port_select]
+[$port_mux findITerm X] connect $port_select
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_PORT_ROOT_CELL)] reset_port_root]
+set port_net [odb::dbNet_create $block reset_port_n]
+[$port_root findITerm A] connect $port_select
+[$port_root findITerm Y] connect $port_net
+foreach flop $port_flops {
+    set pin [$flop findITerm RESET_B]
+    $pin disconnect
+    $pin connect $port_net
+}
+# The steps would otherwise take the copies for duplicates and merge them back.
+set_dont_touch [get_cells {reset_port_mux reset_port_root}]
+puts "reset: [llength $port_flops] port flops on [$port_net getName], behind [$port_mux getName] and [$port_root getName]"
+
+proc pin_box {name} {
+    [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox
+}
+proc port_of {flop} {
+    foreach bterm [[[$flop findITerm Q] getNet] getBTerms] {
+        return [$bterm getName]
+    }
+    error "reset: [$flop getName] drives no port"
+}
 set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set centre_x [expr {([[pin_box gram_rd_en] xMin] + [[pin_box gram_wr_en] xMin]) / 2}]
 set half [expr {int($::env(RESET_SYNC_REGION) * $dbu / 2)}]
+set top [$core yMax]
+
+# buffer chains to the far flops
+# The source-driver flags lie 2.8 mm from here and host_ready 1.0 mm. On a long net, repair buffers
+# for slew every 170 um or so, which came to 0.7 ns a millimetre. A flop further than one step gets a
+# chain of strong buffers, one a step, which placement spreads along the way, and the chain is held
+# as it is.
+set chain_master [[ord::get_db] findMaster $::env(RESET_CHAIN_CELL)]
+set chain_step [expr {$::env(RESET_CHAIN_STEP) * $dbu}]
+set chains [dict create]
+foreach flop $port_flops {
+    set box [pin_box [port_of $flop]]
+    set distance [expr {abs([$box xMin] - $centre_x) + abs([$box yMin] - $top)}]
+    set count [expr {int(ceil(double($distance) / $chain_step)) - 1}]
+    if {$count > 0} {
+        dict lappend chains $count $flop
+    }
+}
+dict for {count flops} $chains {
+    set net $port_net
+    set names {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set name reset_chain_${count}_$index
+        set buffer [odb::dbInst_create $block $chain_master $name]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_n]
+        [$buffer findITerm X] connect $net
+        lappend names $name
+    }
+    foreach flop $flops {
+        set pin [$flop findITerm RESET_B]
+        $pin disconnect
+        $pin connect $net
+    }
+    set_dont_touch [get_cells $names]
+    set_dont_touch [get_nets [lmap name $names {string cat $name _n}]]
+    puts "reset: $count buffers to [join [lmap flop $flops {$flop getName}] {, }]"
+}
 set region [odb::dbRegion_create $block reset_sync]
-odb::dbBox_create $region [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
-    [expr {$centre_x + $half}] [expr {$centre_y + $half}]
+odb::dbBox_create $region [expr {$centre_x - $half}] [expr {$top - 2 * $half}] [expr {$centre_x + $half}] $top
 set group [odb::dbGroup_create $region reset_sync]
 foreach inst [$block getInsts] {
     if {[string match "u_reset_sync.*" [$inst getName]]} {
         $group addInst $inst
     }
+}
+foreach inst [list $mux $root $port_mux $port_root] {
+    $group addInst $inst
 }
 
 source [file join [file dirname [info script]] capture_place.tcl]

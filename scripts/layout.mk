@@ -121,3 +121,33 @@ clock_skew_table:
 	$(call run_check,clock_skew,$(CHECK_PYTHON) scripts/layout_checks/clock_skew.py \
 	    $(foreach s,$(CLOCK_SKEW_SESSIONS),$(LAYCHK_DIR)/$(s).tsv) \
 	    $(if $(CLOCK_SKEW_SIGNOFF),--signoff $(CLOCK_SKEW_SIGNOFF)))
+
+# Reset assertion at the output ports, one corner a session. The laypnr timer has no clear or preset
+# arcs, so OpenSTA times these paths (tools/README.rst).
+OPEN_STA ?= sta -no_splash -exit
+RESET_OUTPUTS_LAYOUT ?= $(PNR_DIR)/6_final
+RESET_OUTPUTS_DIR ?= $(BUILD_DIR)/laychk
+RESET_OUTPUTS = FINAL_NETLIST=$(RESET_OUTPUTS_LAYOUT).v RESET_SYNC_FLOPS='u_reset_sync.in_reset*' \
+    $(OPEN_STA) $(CURDIR)/scripts/layout_checks/reset_outputs.tcl
+
+.PHONY: reset_outputs reset_outputs_bad_input
+reset_outputs: LAYCHK_DIR = $(RESET_OUTPUTS_DIR)
+reset_outputs:
+	$(call run_check,reset_outputs_slow,CORNER=slow CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    CORNER_SPEF=$(RESET_OUTPUTS_LAYOUT)_slow.spef $(RESET_OUTPUTS))
+	$(call run_check,reset_outputs_fast,CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" \
+	    CORNER_SPEF=$(RESET_OUTPUTS_LAYOUT)_fast.spef $(RESET_OUTPUTS))
+
+# The check must fail on release 3.0, whose port flops took the reset from the domain's tree.
+reset_outputs_bad_input: release_3.0
+	@mkdir -p $(LAYCHK_DIR)
+	@if $(MAKE) --no-print-directory reset_outputs RESET_OUTPUTS_LAYOUT=$(RELEASES_DIR)/3.0/build/pnr/6_final \
+	        RESET_OUTPUTS_DIR=$(LAYCHK_DIR)/reset_outputs_bad_input > $(LAYCHK_DIR)/reset_outputs_bad_input.log 2>&1; then \
+	    cat $(LAYCHK_DIR)/reset_outputs_bad_input.log; \
+	    echo "reset_outputs_bad_input: FAIL, the check passed release 3.0"; exit 1; \
+	fi
+	@cat $(LAYCHK_DIR)/reset_outputs_bad_input/reset_outputs_slow.rpt
+	@grep -q '^reset_outputs slow: FAIL$$' $(LAYCHK_DIR)/reset_outputs_bad_input/reset_outputs_slow.rpt \
+	    && grep -q 'miss their budget' $(LAYCHK_DIR)/reset_outputs_bad_input/reset_outputs_slow.rpt \
+	    || { echo "reset_outputs_bad_input: FAIL, the check stopped for another reason"; exit 1; }
+	@echo "reset_outputs_bad_input: PASS, the check failed release 3.0 on its slack"

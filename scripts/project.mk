@@ -26,11 +26,11 @@ ci_sources:
 	$(MAKE) -j1 ci_function bench_random_start
 
 ci_chain:
-	$(MAKE) -j1 equiv early_place floorplan_check ci_layout equiv_final
+	$(MAKE) -j1 equiv early_place floorplan_check ci_layout reset_outputs equiv_final
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
 own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
-    floorplan_check handoff
+    floorplan_check reset_outputs handoff
 
 # Every level from a clean checkout to GDS, with release 2.0's final DEF from its commit for the pin
 # table and release 2.2 rebuilt from its own, then the whole sign-off run with the release bars and the

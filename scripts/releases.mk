@@ -28,10 +28,16 @@ RELEASE_2.2_TARGET := eco_layout
 RELEASE_2.2_DEF := build/pnr/6_final.def build/eco/pnr/6_final.def
 RELEASE_2.2_MD5 := $(RELEASE_2.1_MD5) a052494e6d4188134e316d9506cf9caa
 
+# Release 3.0, the 7.0 ns speed grade. Its port flops took the reset from the domain's tree.
+RELEASE_3.0_COMMIT := 8a655fd0bf399cef7b4a8afaf5cd0fb834b3bc8c
+RELEASE_3.0_TARGET := gds
+RELEASE_3.0_DEF := build/pnr/6_final.def
+RELEASE_3.0_MD5 := 8ee2bf09411ffb64ec23791328346a21
+
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" PDK_ROOT="$$PDK_ROOT" \
     FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE"
 
-.PHONY: release_1.0 release_1.1 release_2.0 release_2.1 release_2.2
+.PHONY: release_1.0 release_1.1 release_2.0 release_2.1 release_2.2 release_3.0
 
 # Each final DEF must have the md5 of its sign-off run. A release without a stated md5 only prints it.
 define release_md5_check
@@ -66,6 +72,7 @@ $(eval $(call release_rule,1.1))
 $(eval $(call release_rule,2.0))
 $(eval $(call release_rule,2.1))
 $(eval $(call release_rule,2.2))
+$(eval $(call release_rule,3.0))
 
 # Release 2.1 keeps release 2.0's pins (which are release 1.1's): the committed table must be the one
 # that release 2.0's final DEF gives.
