@@ -474,3 +474,26 @@ work began. Each finding has a fix and a test or run.
        samples ``tcon_line_start`` to beat 0, as the specification does.
      - The bench's latency check on the RTL and on the final netlist
        (sign-off's bench and gatesim).
+   * - P6
+     - A commit whose copy a reset of the ``clk`` domain undoes is lost: the
+       register file dropped the request on the acknowledge alone, and nothing
+       asked for the set again.
+     - high
+     - The register file samples ``rst_n`` on ``hclk``, keeps the request up
+       for five edges of the synchronized acknowledge, ignores the acknowledge
+       that a reset clears, and raises the request again while the reset is
+       seen. ``PENDING`` falls with the request.
+     - ``+test=resets`` (a commit taken up to 8 ``clk`` cycles before
+       ``rst_n`` falls must land at the first frame start after the reset),
+       which fails on the old register file.
+   * - P7
+     - The five outputs that fall at the reset edge do so through clear-to-Q
+       arcs, which the timer leaves untimed. On the domain's reset tree they
+       missed their port budgets by up to 2.4 ns.
+     - high
+     - The synchronizer sits by the GRAM enables, the five flops take the
+       reset from their own copy of the tree's root, and the flow bounds the
+       assertion at their clear pins and, in the routed repair, their outputs.
+       The GRAM address and data and ``sd_data`` keep no reset.
+     - ``make reset_outputs`` at both corners, which fails on release 3.0
+       (``make reset_outputs_bad_input``).

@@ -262,8 +262,19 @@ the spare flops lie inside the spread. Release 2.0 read 0.506 ns at slow.
 The shift mode times the two clocks together. Hold into the scan flops' ``D``
 pins is waived there, because the scan mux deselects them.
 
-The reset synchronizer drives over 15,000 reset pins, so it is placed at the
-core centre.
+The reset synchronizer drives over 15,000 reset pins. It is placed in the
+north rows between the ``gram_rd_en`` and ``gram_wr_en`` pins, because five
+of those pins make outputs fall: ``host_ready``, ``gram_rd_en``,
+``gram_wr_en``, ``sd_valid`` and ``sd_line`` are cleared through their flops'
+clear pins at the reset edge, and the GRAM enables leave only about 1.4 ns from
+the synchronizer's clock pin to the port. The five flops take the reset from
+their own copy of the tree's root (the test-mode mux and the inverter behind
+it), with a chain of strong buffers, one every 450 um, to the flops further
+away. The flow bounds the assertion at their clear pins (0.8 ns for the GRAM
+enables, 2.4 ns for the source-driver flags and 2.7 ns for ``host_ready``, from
+the synchronizer's clock pin), and the routed repair also bounds their outputs
+(0.8 ns from their own clock pins). The rest of the tree reaches the far corner
+of the core with its recovery margin.
 
 Power
 -----

@@ -341,8 +341,18 @@ Clocks and resets
 ``clk`` and ``hclk`` are asynchronous. The only paths between them are the
 commit request, the acknowledge, two status bits and the staged register set
 (from release 1.1 with ``BLANK``), which the ``clk`` domain copies only while
-the synchronized request holds it still. ``rst_n`` is synchronized inside the block and needs at least 4
-``clk`` cycles with ``clk`` running.
+the synchronized request holds it still. ``rst_n`` is synchronized inside the
+block and needs at least 4 ``clk`` cycles with ``clk`` running. The register
+file also samples it on ``hclk``, so that a commit that a reset undoes is made
+again, and at the rated clocks 4 ``clk`` cycles span an ``hclk`` edge.
+
+``host_ready``, ``gram_rd_en``, ``gram_wr_en``, ``sd_valid`` and ``sd_line``
+fall at the edge at which the ``clk`` domain enters reset, through their
+flops' clear pins. Those paths are timed to the port budgets by ``make
+reset_outputs``, with the clear and preset arcs turned on. The GRAM address,
+mask and write data keep no reset and hold their last value through a reset,
+since the enables qualify them. ``sd_data`` has no reset either, and is 0 from
+the edge after the reset edge.
 
 Power
 -----

@@ -65,15 +65,19 @@ bits         field          meaning
 [73:64]      ``STRIDE``     words from one row of the store to the next
 ============ ============== ==================================================
 
+``COL_END`` must not be below ``COL_START``, nor ``PAGE_END`` below
+``PAGE_START``.
+
 Pixel beats (``host_cmd`` = 0) then fill the window row by row, left to
 right, from (``COL_START``, ``PAGE_START``). Beats run on across rows: a window
 6 columns wide and 2 rows high takes its 12 pixels in three beats, and the
 second beat holds the last two pixels of row 0 and the first two of row 1.
 After the last pixel of the window the position returns to its first pixel.
 Pixel (c, r) of the store goes to lane c % 4 of word ``BASE + r * STRIDE + c /
-4``, with only that lane's mask bit set. Pixels of one beat that fall in one
-word are written together, so an aligned beat in a row takes one cycle and
-any other at most four. A ``WINDOW`` command waits until every earlier pixel
+4``, with only that lane's mask bit set. Consecutive pixels of one beat that
+fall in one word and one row of the window are written together, and a beat's
+runs are written in pixel order, so an aligned beat in a row takes one cycle
+and any other at most four. A ``WINDOW`` command waits until every earlier pixel
 is written. Pixel beats before the first ``WINDOW`` after reset use the window
 0 to 1079 by 0 to 2399 with base 0 and stride 270.
 
@@ -147,8 +151,12 @@ active bit. While the active bit is 1, every beat on ``sd_data`` is 0.
 (``UNDERRUN`` included) do not depend on it. Release 1.0 reads bit 1 as 0 and
 ignores it.
 
-``STATUS.PENDING`` is 1 from the ``COMMIT`` write until the synchronized
-acknowledge has fallen. ``UNDERRUN`` is set when a line start finds a row of
+``STATUS.PENDING`` is 1 from the ``COMMIT`` write until the request falls,
+five ``hclk`` edges after the synchronized acknowledge has risen. It falls
+within 8 ``hclk`` cycles after the ``clk`` edge that samples the frame start
+that takes the commit, or 9 where a synchronizer takes an extra edge to
+settle. If the ``clk`` domain is reset while it is 1, the set is applied at
+the first frame start after the reset. ``UNDERRUN`` is set when a line start finds a row of
 its window not yet fetched, and cleared when a commit is applied. ``SCANNING``
 is 1 from a frame start with ``ENABLE`` 1 until the frame's last line is sent.
 ``UNDERRUN`` and ``SCANNING`` reach ``hclk`` through two-flop synchronizers

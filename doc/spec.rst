@@ -182,10 +182,13 @@ Rules for the timing controller:
 * ``tcon_frame_start`` comes at least 700 cycles before the first
   ``tcon_line_start`` of the frame, and not within the ``WIDTH / 4 + 16``
   cycles after a line start.
-* Line starts are at least ``WIDTH / 4 + 16`` cycles apart. A line start that
-  comes earlier is ignored and does not count as a line.
+* Line starts are at least ``WIDTH / 4 + 16`` cycles apart. A line start less
+  than ``WIDTH / 4 + 16`` cycles after the last line start that counted is
+  ignored, does not count as a line and does not restart the spacing.
 * Line starts after the frame's ``HEIGHT``-th, and all line starts while
   ``ENABLE`` is 0 or before the first frame start after reset, are ignored.
+* A frame start ends the frame in progress, whether or not all its lines have
+  come.
 * For the fill to keep up, every four consecutive lines must leave at least
   ``WIDTH / 4 + 32`` read slots that no native beat takes, because four lines
   consume two low-resolution rows of ``WIDTH / 8`` words each. The 144 Hz
@@ -195,7 +198,8 @@ Rules for the timing controller:
 
 At frame start the committed register set is applied (see configuration), the
 line buffers restart, and rows 0 to 2 of the low-resolution plane are fetched
-before the first line. When a line start finds its window not yet preloaded
+before the first line. While the active ``ENABLE`` is 0 the scaler makes no
+GRAM read. When a line start finds its window not yet preloaded
 (a row of it not fetched, or completed less than about three cycles before),
 the line is still sent on time, with the window's previous contents and no
 line-buffer reads, and ``STATUS.UNDERRUN`` is set. The fill carries on
@@ -251,20 +255,23 @@ Software writes the staged registers and then writes ``COMMIT``. The request
 crosses to ``clk`` through a two-flop synchronizer. At the next frame start the
 ``clk`` domain copies the whole staged set in one cycle, uses it from that
 frame on and raises the acknowledge, which returns through a two-flop
-synchronizer. The request then falls, and the acknowledge after it. The staged
-set is held while the request or the synchronized acknowledge is high, so the
-copy is a qualified crossing. A write to a staged register while a commit is
-pending gets an ERROR response and changes nothing. From release 1.1 the set
-holds ``BLANK`` too, which crosses with it.
+synchronizer. The request stays up for five more ``hclk`` edges and then
+falls, and the acknowledge after it. The staged set is held while the request
+is high, so the copy is a qualified crossing. A ``COMMIT`` written before the
+last acknowledge has fallen raises its request once it has. A write to a
+staged register while a commit is pending gets an ERROR response and changes
+nothing. From release 1.1 the set holds ``BLANK`` too, which crosses with it.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain. It is synchronized in both directions by
-``reset_sync``, so the domain enters and leaves reset at ``clk`` edges, and
-``host_ready``, ``gram_rd_en``, ``gram_wr_en``, ``sd_valid`` and ``sd_line``
-fall at the edge at which the logic behind them is reset. Its minimum length is
-4 ``clk`` cycles, with ``clk`` running. With ``rst_n`` alone:
+``reset_sync``, so the domain enters and leaves reset at ``clk`` edges. It
+enters reset at the second ``clk`` edge after ``rst_n`` falls. ``host_ready``,
+``gram_rd_en``, ``gram_wr_en``, ``sd_valid`` and ``sd_line`` fall at that edge,
+within their port budgets. The other outputs of the ``clk`` domain keep no
+reset. Its minimum length is 4 ``clk`` cycles, with ``clk`` running, which at
+the rated clocks also spans an ``hclk`` edge. With ``rst_n`` alone:
 
 * the ``clk`` domain returns to its reset state: no frame, the line buffers'
   state cleared (their contents are kept but not used until refilled after the
@@ -273,10 +280,15 @@ fall at the edge at which the logic behind them is reset. Its minimum length is
 * a host beat accepted before the reset but not yet written may be lost, and
   the host resends after the reset;
 * the register file keeps its contents, and a pending commit completes at the
-  first frame start that the ``clk`` domain takes after the reset. The domain
-  leaves reset at the third ``clk`` edge after ``rst_n`` rises (``host_ready``
-  is still low in that cycle), so a frame start sampled up to that edge is not
-  taken.
+  first frame start that the ``clk`` domain takes after the reset, with
+  ``PENDING`` 1 until then. The register file samples ``rst_n`` on ``hclk``.
+  Because the request stays up for five edges of the synchronized acknowledge,
+  a reset up to 11 ``clk`` cycles after the copy finds it still up, and the
+  ``clk`` domain copies the set again. A reset after the request has fallen
+  clears a set whose commit has completed;
+* the domain leaves reset at the third ``clk`` edge after ``rst_n`` rises.
+  ``host_ready`` rises at that edge, so the first beat and the first frame
+  start that can be taken are those sampled at the fourth edge.
 
 ``hresetn`` resets the ``hclk`` domain. It is asserted asynchronously and
 released on an ``hclk`` edge, and the slave uses it directly, so a transfer in
@@ -292,7 +304,8 @@ cycles, with ``hclk`` running. With ``hresetn`` alone:
 * the display keeps its last committed set.
 
 In ``test_mode`` the reset synchronizer is bypassed, so ``rst_n`` drives the
-``clk`` domain's resets directly.
+``clk`` domain's resets directly. A frame start sampled from the second ``clk``
+edge after ``rst_n`` rises takes a pending commit.
 
 Test
 ----
