@@ -4,6 +4,53 @@ Integration notes
 These notes are for the chip team that places the scaler next to the GRAM
 array, the DSI receiver, the timing controller and the source drivers.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with two repairs, laid out anew. A commit that a
+reset of the ``clk`` domain undid is no longer lost, and the five outputs that
+fall at the reset edge now meet their port budgets on that edge. The outline,
+the pins and their order, the register map, the clocks, the port budgets and
+the latency are release 3.0's.
+
+For the chip:
+
+* Every view changes; take them from ``make handoff``.
+* The register file now samples ``rst_n`` on ``hclk`` as well, so a reset of
+  the ``clk`` domain must span an ``hclk`` edge. Its minimum length, 4 ``clk``
+  cycles, does so at the rated clocks.
+* A commit that is pending when ``rst_n`` falls lands at the first frame
+  start after the reset, and ``STATUS.PENDING`` stays 1 until then.
+  ``PENDING`` now falls with the request, within 8 ``hclk`` cycles after the
+  ``clk`` edge that samples the frame start that takes the commit.
+* The GRAM address, mask and write data and ``sd_data`` have no reset. During
+  and after a reset the GRAM address and data hold their last values with the
+  enables low, and ``sd_data`` is 0 from the edge after the reset edge.
+* ``host_ready``, ``gram_rd_en``, ``gram_wr_en``, ``sd_valid`` and ``sd_line``
+  fall at the reset edge within their port budgets at both corners
+  (``make reset_outputs``): at the slow corner with +0.173 ns on the GRAM
+  enables, +0.412 ns on the source-driver flags and +0.865 ns on
+  ``host_ready``.
+* Power on the sign-off workload is 99.3 mW at 7.0 ns. The layout has 1,410
+  hold cells, against release 3.0's 548.
+
+=========================== ========== ========== ==========================================
+port group                  inside     slack      worst endpoint
+                            block, ns  ns
+=========================== ========== ========== ==========================================
+``gram_rd_data`` in         1.8        +0.019     ``u_gram_if.rd_data[50]``
+GRAM outputs                1.8        +0.590     ``gram_rd_en``
+``tcon_*`` in               3.4        +0.378     ``u_lbuf_ctrl.lb_men[5]``
+``sd_*`` out                3.4        +1.581     ``sd_data[98]``
+host stream in              3.8        +0.585     ``u_host_fmt.head_valid``
+``host_ready`` out          3.8        over 2     ``host_ready``
+AHB in and out (``hclk``)   11.0       over 2
+=========================== ========== ========== ==========================================
+
+The slacks are the slow corner's on release 3.1's final layout with the
+flow's extraction (run T6, ``make endpoint_classes``). Sign-off read the
+worst setup slack at +0.024 ns, on ``gram_rd_data[101]``.
+
 Release 3.0
 -----------
 
