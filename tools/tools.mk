@@ -75,6 +75,7 @@ PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 3 --build-threads 3 --seed 1
 SCAN_SHIFT_SIM = $(CHECK_SIM) --top scan_shift_tb
 XCHECK_SIM = $(CHECK_SIM) --top xcheck_tb
+COMMIT_HOLD_SIM = $(CHECK_SIM) --timescale 1ns/1ps --top commit_hold_tb
 BENCH_SIM = $(CHECK_SIM) --timescale 1ns/1ps --top scaler_tb
 # The same runs with the block's flops drawn at random, two-state, before the first reset
 BENCH_RANDOM_START_SIM = $(BENCH_SIM) --two-state=random:5 --two-state-module scaler
