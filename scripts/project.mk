@@ -23,13 +23,13 @@ ci:
 
 .PHONY: ci_sources ci_chain
 ci_sources:
-	$(MAKE) -j1 ci_function bench_random_start
+	$(MAKE) -j1 ci_function bench_random_start commit_hold
 
 ci_chain:
 	$(MAKE) -j1 equiv early_place floorplan_check ci_layout reset_outputs equiv_final
 
 # The project's own checks beside the sign-off command, and the hand-off views read back
-own_checks: bench_random_start scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
+own_checks: bench_random_start commit_hold scan_shift xcheck stage_slack tm2_check layout_figures clock_tree clock_skew \
     floorplan_check reset_outputs handoff
 
 # Every level from a clean checkout to GDS, with release 2.0's final DEF from its commit for the pin

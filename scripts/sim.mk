@@ -31,3 +31,25 @@ bench_sim:
 bench_random_start:
 	SIMULATE="$(BENCH_RANDOM_START_SIM)" MODELS="$(SIM_MODELS)" scripts/bench_sim/run.sh $(BENCH_DESIGN) $(SIM_DIR)/bench_random_start
 
+
+# A commit kept through a reset of the clk domain that comes up to 11 cycles after its copy, and PENDING's
+# fall, on the RTL. The bad input is the RTL with bit 1 of the request's hold count read inverted (a
+# mutant that the bench lets pass), on which the check must fail.
+COMMIT_HOLD_RTL_FILES ?= $(RTL_FILES)
+.PHONY: commit_hold commit_hold_bad_input
+commit_hold:
+	SIMULATE="$(COMMIT_HOLD_SIM)" MODELS="$(SIM_MODELS)" RTL_FILES="$(COMMIT_HOLD_RTL_FILES)" \
+	    scripts/commit_hold/run.sh $(SIM_DIR)/commit_hold
+
+commit_hold_bad_input:
+	@rm -rf $(SIM_DIR)/commit_hold_bad_input && mkdir -p $(SIM_DIR)/commit_hold_bad_input/rtl
+	@cp rtl/ahb_regs.sv $(SIM_DIR)/commit_hold_bad_input/rtl/
+	@patch -s -d $(SIM_DIR)/commit_hold_bad_input -p1 < scripts/commit_hold/hold_count_inverted.patch
+	@if SIMULATE="$(COMMIT_HOLD_SIM)" MODELS="$(SIM_MODELS)" \
+	        RTL_FILES="$(subst rtl/ahb_regs.sv,$(SIM_DIR)/commit_hold_bad_input/rtl/ahb_regs.sv,$(RTL_FILES))" \
+	        scripts/commit_hold/run.sh $(SIM_DIR)/commit_hold_bad_input/run; then \
+	    echo "commit_hold_bad_input: FAIL, the check passed the inverted hold count"; exit 1; \
+	fi
+	@grep -q '^shift .*PENDING fell' $(SIM_DIR)/commit_hold_bad_input/run/commit_hold.log \
+	    || { echo "commit_hold_bad_input: FAIL, the check stopped for another reason"; exit 1; }
+	@echo "commit_hold_bad_input: PASS, the check failed the inverted hold count"
