@@ -485,7 +485,9 @@ work began. Each finding has a fix and a test or run.
        seen. ``PENDING`` falls with the request.
      - ``+test=resets`` (a commit taken up to 8 ``clk`` cycles before
        ``rst_n`` falls must land at the first frame start after the reset),
-       which fails on the old register file.
+       which fails on the old register file, and ``make commit_hold``
+       (resets 1 to 11 cycles after the copy, and ``PENDING`` down within 8
+       ``hclk`` cycles).
    * - P7
      - The five outputs that fall at the reset edge do so through clear-to-Q
        arcs, which the timer leaves untimed. On the domain's reset tree they
