@@ -119,6 +119,21 @@ flop's clock arrives 0.25 ns before the mean arrival from which the port
 budgets count. T6 draws 99.3 mW, with clock skew 0.173 ns and the port
 registers within 0.097 ns.
 
+Commit check
+------------
+
+In run R10 the bench let a new control mutant pass: bit 1 of the request's
+hold count read inverted, which holds the request two ``hclk`` edges longer.
+``make commit_hold`` resets the ``clk`` domain 1 to 11 cycles after a copy,
+at 20 ``hclk`` phases, and requires ``PENDING`` to read 1 and the next frame
+start to apply the set. Without a reset it requires ``PENDING`` to fall within
+8 ``hclk`` cycles after the edge that samples the frame start. The RTL passes
+(240 cases, ``PENDING`` down 146.8 ns after that edge at worst), and the
+mutant fails (up to 186.8 ns, ``make commit_hold_bad_input``). The mutants
+check itself passed in R10, with all 30 mutants of the general draw and 18 of
+the 20 decided control mutants caught. The other survivor is release 3.0's, in
+``rtl/lbuf.sv``.
+
 Not run: a directed test of a ``COMMIT`` written while the previous
 acknowledge is still high and followed by a reset. The testbench writes
 ``COMMIT`` only after ``PENDING`` has read 0 or a staged write has passed, so
