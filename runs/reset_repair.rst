@@ -119,6 +119,25 @@ flop's clock arrives 0.25 ns before the mean arrival from which the port
 budgets count. T6 draws 99.3 mW, with clock skew 0.173 ns and the port
 registers within 0.097 ns.
 
+Sign-off
+--------
+
+Run R11, ``make signoff`` from a clean checkout of commit 302e720, took
+112 minutes. It rebuilt T6's layout byte for byte (final DEF md5
+``fce66a4509dfdb695539a52e965625a3``), rebuilt releases 2.0 and 2.2 with
+their recorded md5s, and ended in SIGNOFF PASS with ``--release``, 32 checks
+passed and rebuilt and levels not applicable (runs/signoff_r11.txt). Every own
+check passed, ``make reset_outputs`` and ``make commit_hold`` among them::
+
+    SIGNOFF PASS scaler: 32 passed; not applicable: rebuilt, levels
+    figures: ... power_mw=99.315 period_ns=7 setup_slack_ns=0.023894 hold_slack_ns=0.046512 ...
+    throughput_mpixel_s=571.43
+
+Run R10 on commit 02a8e07, the same design and flow, was stopped after 22
+checks had passed: the record of figures still held release 3.0's, whose
+setup slack (+0.421 ns) lies more than 2% of the period from release 3.1's.
+Run S6 renewed it with ``--record`` on T6's layout before R11.
+
 Commit check
 ------------
 

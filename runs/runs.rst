@@ -63,6 +63,18 @@ S4   02:33 F3 layout, --record            sign-off      +0.421   0      0.043  -
 R8   03:26 commit 00c625e, clean checkout sign-off      +0.421   0      0.043  --       0   2.83        release_3.0
 S5   05:57 R8's build, faults alone       faults        --       --     --     --       --  --          release_3.0
 R9   05:57 R8's build, --release again    stopped (rtl) +0.421   0      0.043  --       0   2.83        release_3.0
+T1   13:41 working tree on e3e07cf        GDS           --       --     --     --       --  --          reset_repair
+T2   14:03 working tree on e3e07cf        GDS           --       --     --     --       --  --          reset_repair
+T3   14:21 T2 with chains                 GDS           --       --     --     --       --  --          reset_repair
+T4   14:28 T3, global place unbounded     GDS, timing   +0.081   0      0.056  --       --  2.87        reset_repair
+V2   14:58 T4, flops placed freely        GDS, timing   +0.024   0      0.047  --       --  2.83        reset_repair
+V5   15:14 release 3.0 flow, e3e07cf      GDS           --       --     --     --       --  --          reset_repair
+V6   15:25 release 3.0 flow, b1e6eff RTL  GDS           --       --     --     --       --  --          reset_repair
+T6   15:53 commit 02a8e07, main build     GDS, timing   +0.024   0      0.047  --       --  2.83        reset_repair
+B0   15:58 release 3.0 layout (8a655fd)   reset check   --       --     --     --       --  --          reset_repair
+R10  15:55 commit 02a8e07, clean checkout stopped       +0.024   0      0.047  --       0   2.83        reset_repair
+S6   16:32 T6 layout, --record            sign-off part +0.024   0      0.047  --       --  2.83        reset_repair
+R11  16:40 commit 302e720, clean checkout sign-off      +0.024   0      0.047  --       0   2.83        reset_repair
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -137,3 +149,15 @@ R8 was ``make signoff`` of release 3.0 and ended in SIGNOFF FAIL on the
 faults check alone, with the disk nearly full. S5 ran that check alone on
 R8's build after space was freed and caught 8 of 8 faults. R9 ran the whole
 sign-off run again on R8's build and was stopped in its rtl check.
+
+T1 to T6 lay out release 3.1's reset repair, and B0 is the reset check on
+release 3.0's layout. Their reset-path slacks are in the record. T4's, V2's
+and T6's timing is from ``signoff run --only slack,electrical,clocks`` (with
+crossings for T4, and power for T6). V1, V3a to V3c, V4, V7, W1 and W2 were
+placement and tree repair variants of T4, V5 and V6 reruns of release 3.0's
+flow, compared by laypnr's routed skew and their hold cells in the record.
+T5 was T6 with the output bounds set without the output delay, which the
+repair could not meet, and it changed nothing. R10 was ``make signoff`` of
+release 3.1 and was stopped after 22 checks had passed, because the record of
+figures still held release 3.0's and its record check would have failed. S6
+renewed the record on T6's layout, and R11 was ``make signoff`` again.
