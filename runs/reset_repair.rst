@@ -35,7 +35,7 @@ Reset paths to the outputs
 
 ``host_ready``, ``gram_rd_en``, ``gram_wr_en``, ``sd_valid`` and ``sd_line``
 fall through their flops' clear-to-Q arcs at the reset edge. Neither the flow's
-timer nor sign-off's times those arcs by default, and laypnr's has none
+timer nor sign-off's times those arcs by default, and the layout tool's has none
 (tools/logs/reset_arcs.txt). ``make reset_outputs`` times every path from the
 reset synchronizer to the ``clk`` outputs in OpenSTA with the arcs turned on,
 one corner a session, and fails on negative slack or on one of the five
@@ -86,7 +86,7 @@ T4 met the reset paths but failed the clock goals: the routed tree's skew was
 slack,electrical,clocks,crossings``. The router's tree repair had taken back
 its first round, which cut the skew from 401 to 235 ps, because a met setup
 check failed after it. Layouts that differ only in placement then gave these
-routed skews after the tree repair (laypnr's figure), and these hold cells:
+routed skews after the tree repair (the layout tool's figure), and these hold cells:
 
 ==== ======================================================== ========= ==========
 run  change from T4                                           skew (ps) hold cells

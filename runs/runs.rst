@@ -155,7 +155,7 @@ release 3.0's layout. Their reset-path slacks are in the record. T4's, V2's
 and T6's timing is from ``signoff run --only slack,electrical,clocks`` (with
 crossings for T4, and power for T6). V1, V3a to V3c, V4, V7, W1 and W2 were
 placement and tree repair variants of T4, V5 and V6 reruns of release 3.0's
-flow, compared by laypnr's routed skew and their hold cells in the record.
+flow, compared by the layout tool's routed skew and their hold cells in the record.
 T5 was T6 with the output bounds set without the output delay, which the
 repair could not meet, and it changed nothing. R10 was ``make signoff`` of
 release 3.1 and was stopped after 22 checks had passed, because the record of

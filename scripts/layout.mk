@@ -122,7 +122,7 @@ clock_skew_table:
 	    $(foreach s,$(CLOCK_SKEW_SESSIONS),$(LAYCHK_DIR)/$(s).tsv) \
 	    $(if $(CLOCK_SKEW_SIGNOFF),--signoff $(CLOCK_SKEW_SIGNOFF)))
 
-# Reset assertion at the output ports, one corner a session. The laypnr timer has no clear or preset
+# Reset assertion at the output ports, one corner a session. The layout tool's timer has no clear or preset
 # arcs, so OpenSTA times these paths (tools/README.rst).
 OPEN_STA ?= sta -no_splash -exit
 RESET_OUTPUTS_LAYOUT ?= $(PNR_DIR)/6_final

@@ -97,7 +97,7 @@ R11 rebuilt byte for byte). Release 3.0's are from run R8
 | scan | full scan, clock gating throughout | 15,930 scan flops in 32 chains shifted end to end | 15,922 scan flops in 32 chains | `make scan_shift` |
 | four-state start | no control output unknown after reset | passes on RTL and the final netlist | passes | `make xcheck` |
 | bench | self-checking, coverage and mutants | 12 runs pass at 7.0 ns; 99.8% lines, 99.4% branches; mutants 100% and 90% on control (two survivors, one killed by `make commit_hold`); 8 of 8 planted decode faults caught | 12 runs; mutants 100% and 95% on control | sign-off bench, coverage, mutants, faults |
-| equivalence | final netlist equal to the RTL | proved (sign-off equiv, `make equiv equiv_final`); sign-off rtl passes, 940 of 49,613 points on random cycles | proved | sign-off equiv and rtl, eqcheck |
+| equivalence | final netlist equal to the RTL | proved (sign-off equiv, `make equiv equiv_final`); sign-off rtl passes, 940 of 49,613 points on random cycles | proved | sign-off equiv and rtl, `make equiv equiv_final` |
 
 ## Power by group
 
