@@ -75,9 +75,10 @@ second beat holds the last two pixels of row 0 and the first two of row 1.
 After the last pixel of the window the position returns to its first pixel.
 Pixel (c, r) of the store goes to lane c % 4 of word ``BASE + r * STRIDE + c /
 4``, with only that lane's mask bit set. Consecutive pixels of one beat that
-fall in one word and one row of the window are written together, and a beat's
-runs are written in pixel order, so an aligned beat in a row takes one cycle
-and any other at most four. A ``WINDOW`` command waits until every earlier pixel
+fall in one word and one row of the window are written together, a return to
+the window's first column starting a new write, and a beat's runs are written
+in pixel order, so an aligned beat in a row takes one cycle and any other at
+most four. A ``WINDOW`` command waits until every earlier pixel
 is written. Pixel beats before the first ``WINDOW`` after reset use the window
 0 to 1079 by 0 to 2399 with base 0 and stride 270.
 
@@ -87,7 +88,8 @@ Source-driver bus
 Each line appears as ``WIDTH / 4`` consecutive beats with ``sd_valid`` high,
 the first one launched exactly 10 cycles after the edge that sampled its
 ``tcon_line_start``. ``sd_line`` is high with the last beat. Between lines,
-``sd_valid``, ``sd_line`` and ``sd_data`` are 0.
+``sd_valid``, ``sd_line`` and ``sd_data`` are 0, except that ``sd_data`` is
+free until the first ``clk`` edge after the ``clk`` domain enters reset.
 
 From release 1.1, while the active ``CTRL.BLANK`` is 1, ``sd_data`` is 0 on
 every beat. ``sd_valid`` and ``sd_line`` keep their timing, so the panel sees
