@@ -63,8 +63,10 @@ set_output_delay {*}$fabric -max 9.0 [get_ports {hreadyout hresp hrdata*}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {hreadyout hresp hrdata*}]
 
 # clk domain reset
-# rst_n has no clock and reaches only the first flops of u_reset_sync and of the register file's copy
-# on hclk, so its wire is bounded to one clk period and it has no hold check.
+# rst_n has no clock. It reaches the first flops of u_reset_sync, and the clears of the register file's
+# reset synchronizer on hclk, through which it stops the commit request's release. Its paths are bounded
+# to one clk period, because the clk domain enters reset two clk edges after rst_n falls and a release
+# that goes ahead must come before that. It has no hold check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -158,7 +158,10 @@ five ``hclk`` edges after the synchronized acknowledge has risen. It falls
 within 8 ``hclk`` cycles after the ``clk`` edge that samples the frame start
 that takes the commit, or 9 where a synchronizer takes an extra edge to
 settle. If the ``clk`` domain is reset while it is 1, the set is applied at
-the first frame start after the reset. ``UNDERRUN`` is set when a line start finds a row of
+the first frame start after the reset. Where ``rst_n`` falls within the setup
+time of the ``hclk`` edge at which ``PENDING`` would fall, either ``PENDING``
+stays 1 and the set is applied after the reset, or ``PENDING`` falls at that
+edge and the reset clears the set. ``UNDERRUN`` is set when a line start finds a row of
 its window not yet fetched, and cleared when a commit is applied. ``SCANNING``
 is 1 from a frame start with ``ENABLE`` 1 until the frame's last line is sent.
 ``UNDERRUN`` and ``SCANNING`` reach ``hclk`` through two-flop synchronizers

@@ -281,11 +281,10 @@ the rated clocks also spans an ``hclk`` edge. With ``rst_n`` alone:
   the host resends after the reset;
 * the register file keeps its contents, and a pending commit completes at the
   first frame start that the ``clk`` domain takes after the reset, with
-  ``PENDING`` 1 until then. The register file samples ``rst_n`` on ``hclk``.
-  Because the request stays up for five edges of the synchronized acknowledge,
-  a reset up to 11 ``clk`` cycles after the copy finds it still up, and the
-  ``clk`` domain copies the set again. A reset after the request has fallen
-  clears a set whose commit has completed;
+  ``PENDING`` 1 until then. ``rst_n`` clears a reset synchronizer in the
+  register file at once, so the request is not released once ``rst_n`` has
+  fallen, and the ``clk`` domain copies the set again. A reset after the
+  request has fallen clears a set whose commit has completed;
 * the domain leaves reset at the third ``clk`` edge after ``rst_n`` rises.
   ``host_ready`` rises at that edge, so the first beat and the first frame
   start that can be taken are those sampled at the fourth edge.

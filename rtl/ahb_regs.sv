@@ -9,7 +9,7 @@
 // return a registered value in it. After hresetn has been low for four hclk
 // edges and the synchronized acknowledge is low, the staged set loads its
 // reset values, so the clk domain never copies a set that is changing. We
-// also sample rst_n, because a reset of the clk domain undoes a copy that the
+// also take rst_n, because a reset of the clk domain undoes a copy that the
 // acknowledge may already have reported.
 module ahb_regs
   import scaler_pkg::*;
@@ -103,9 +103,11 @@ module ahb_regs
   );
 
   // clk-domain reset
-  // The shortest rst_n, 4 clk cycles, spans an hclk edge at the rated clocks.
-  // The acknowledge that a reset clears takes up to two more edges to fall
-  // here, so it is ignored until then.
+  // rst_n clears this synchronizer at once and is released through its two
+  // flops. The clk domain enters reset two clk edges after rst_n falls, so the
+  // request can no longer be released once that reset is under way. The
+  // acknowledge that a reset clears takes up to two more edges to fall here,
+  // so it is ignored until then.
   logic clk_running;
   logic display_reset;
   logic [1:0] reset_tail;
@@ -113,8 +115,8 @@ module ahb_regs
 
   sync_2ff u_rst_sync (
     .clk(hclk),
-    .rst_n(1'b1),
-    .d(rst_n),
+    .rst_n(rst_n),
+    .d(1'b1),
     .q(clk_running)
   );
 
@@ -200,35 +202,37 @@ module ahb_regs
   end
 
   // commit request
-  // The request stays up for ACK_HOLD edges of the synchronized acknowledge,
-  // and PENDING falls with it. A clk-domain reset up to 11 clk cycles after
-  // the copy is seen here while the request is still up, so the clk domain
-  // copies the set again at its first frame start after the reset. A COMMIT
-  // that comes while the last acknowledge is still high waits for it to fall,
-  // or for a reset of the clk domain, which clears it.
+  // The request stays up for ACK_HOLD edges of the synchronized acknowledge.
+  // A COMMIT that comes while the last acknowledge is still high is queued
+  // until it falls, or until a reset of the clk domain clears it. PENDING is
+  // the request or the queue. The queue empties only on the edge after the
+  // request has risen, so only the request flop sees rst_n's fall, and
+  // PENDING always tells whether the request was released.
   localparam int ACK_HOLD = 5;
 
+  logic commit_queued;
   logic [2:0] hold_count;
   logic ack_valid;
   logic release_req;
+  logic raise_req;
 
+  assign commit_pending = commit_req | commit_queued;
   assign ack_valid = ack_sync & !ack_stale;
   assign release_req = commit_req & ack_valid & (hold_count == 3'(ACK_HOLD - 1));
+  assign raise_req = (commit_set | commit_queued) & (!ack_sync | display_reset);
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       commit_req <= 1'b0;
-      commit_pending <= 1'b0;
-      hold_count <= 3'd0;
-    end else if (release_req) begin
-      commit_req <= 1'b0;
-      commit_pending <= 1'b0;
+      commit_queued <= 1'b0;
       hold_count <= 3'd0;
     end else begin
-      if (commit_pending | commit_set) begin
-        commit_pending <= 1'b1;
-        commit_req <= commit_req | !ack_sync | display_reset;
+      if (release_req) begin
+        commit_req <= 1'b0;
+      end else if (raise_req) begin
+        commit_req <= 1'b1;
       end
+      commit_queued <= (commit_set | commit_queued) & !commit_req;
       if (commit_req & ack_valid) begin
         hold_count <= hold_count + 3'd1;
       end else begin

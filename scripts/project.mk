@@ -23,7 +23,7 @@ ci:
 
 .PHONY: ci_sources ci_chain
 ci_sources:
-	$(MAKE) -j1 ci_function bench_random_start commit_hold
+	$(MAKE) -j1 ci_function bench_random_start commit_hold commit_hold_release_3.1
 
 ci_chain:
 	$(MAKE) -j1 equiv early_place floorplan_check ci_layout reset_outputs equiv_final

@@ -33,10 +33,11 @@ bench_random_start:
 
 
 # A commit kept through a reset of the clk domain that comes up to 11 cycles after its copy, and PENDING's
-# fall, on the RTL. The bad input is the RTL with bit 1 of the request's hold count read inverted (a
-# mutant that the bench lets pass), on which the check must fail.
+# fall, on the RTL, then a reset at every clk cycle from the copy to past PENDING's fall with STATUS read
+# through it. The bad input is the RTL with bit 1 of the request's hold count read inverted (a mutant that
+# the bench lets pass), on which the check must fail.
 COMMIT_HOLD_RTL_FILES ?= $(RTL_FILES)
-.PHONY: commit_hold commit_hold_bad_input
+.PHONY: commit_hold commit_hold_bad_input commit_hold_release_3.1
 commit_hold:
 	SIMULATE="$(COMMIT_HOLD_SIM)" MODELS="$(SIM_MODELS)" RTL_FILES="$(COMMIT_HOLD_RTL_FILES)" \
 	    scripts/commit_hold/run.sh $(SIM_DIR)/commit_hold
@@ -53,3 +54,26 @@ commit_hold_bad_input:
 	@grep -q '^shift .*PENDING fell' $(SIM_DIR)/commit_hold_bad_input/run/commit_hold.log \
 	    || { echo "commit_hold_bad_input: FAIL, the check stopped for another reason"; exit 1; }
 	@echo "commit_hold_bad_input: PASS, the check failed the inverted hold count"
+
+# Release 3.1's register file, which loses the set to a reset 12 to 20 clk cycles after the copy: PENDING
+# reads 1 in the reset and then falls with no frame start. The patch turns rtl/ahb_regs.sv into release
+# 3.1's, and only the reset sweep may fail it.
+COMMIT_HOLD_RELEASE_3.1_PATCH = scripts/commit_hold/release_3.1_request.patch
+COMMIT_HOLD_RELEASE_3.1_DIR = $(SIM_DIR)/commit_hold_release_3.1
+
+commit_hold_release_3.1:
+	@test -f $(COMMIT_HOLD_RELEASE_3.1_PATCH) \
+	    || { echo "commit_hold_release_3.1: FAIL, $(COMMIT_HOLD_RELEASE_3.1_PATCH) is missing"; exit 1; }
+	@rm -rf $(COMMIT_HOLD_RELEASE_3.1_DIR) && mkdir -p $(COMMIT_HOLD_RELEASE_3.1_DIR)/rtl
+	@cp rtl/ahb_regs.sv $(COMMIT_HOLD_RELEASE_3.1_DIR)/rtl/
+	@patch -s -d $(COMMIT_HOLD_RELEASE_3.1_DIR) -p1 < $(COMMIT_HOLD_RELEASE_3.1_PATCH) \
+	    || { echo "commit_hold_release_3.1: FAIL, the patch does not apply to rtl/ahb_regs.sv"; exit 1; }
+	@if SIMULATE="$(COMMIT_HOLD_SIM)" MODELS="$(SIM_MODELS)" \
+	        RTL_FILES="$(subst rtl/ahb_regs.sv,$(COMMIT_HOLD_RELEASE_3.1_DIR)/rtl/ahb_regs.sv,$(RTL_FILES))" \
+	        scripts/commit_hold/run.sh $(COMMIT_HOLD_RELEASE_3.1_DIR)/run; then \
+	    echo "commit_hold_release_3.1: FAIL, the check passed release 3.1's register file"; exit 1; \
+	fi
+	@grep -qE '^COMMIT_HOLD PASS: [0-9]+ cases' $(COMMIT_HOLD_RELEASE_3.1_DIR)/run/commit_hold.log \
+	    && grep -q '^reset [0-9]* cycles, .*with no frame start' $(COMMIT_HOLD_RELEASE_3.1_DIR)/run/commit_hold.log \
+	    || { echo "commit_hold_release_3.1: FAIL, the check stopped for another reason"; exit 1; }
+	@echo "commit_hold_release_3.1: PASS, the check failed release 3.1's register file"

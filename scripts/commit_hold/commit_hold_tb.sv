@@ -1,10 +1,10 @@
 // A reset of the clk domain soon after a commit's copy
 //
-// The specification keeps a commit pending through a reset that comes up to
-// 11 clk cycles after the copy. For each distance and twenty hclk phases we
+// For resets 1 to 11 clk cycles after the copy and twenty hclk phases we
 // commit ENABLE = 1, let a frame start copy it, reset the clk domain, and then
 // require PENDING to read 1 and the next frame start to apply the set again.
-// Without a reset, PENDING must fall within 8 hclk cycles.
+// Without a reset, PENDING must fall within 8 hclk cycles. The reset sweep
+// below goes on past PENDING's fall.
 `timescale 1ns/1ps
 module commit_hold_tb;
 
@@ -203,6 +203,239 @@ module commit_hold_tb;
     cases++;
   endtask
 
+  // Reset sweep
+  //
+  // A reset at every clk cycle from the copy until well after PENDING has
+  // fallen, with STATUS read back to back through it. Wherever PENDING reads
+  // 1 in or after the reset, it must stay 1 and the next frame start must
+  // apply the set; once it reads 0 it must not read 1 again.
+
+  localparam int SWEEP_CYCLES = 27;
+  localparam real RESET_LENGTH = 4 * CLK_PERIOD + 0.7;
+
+  // rst_n falls this far into its clk cycle. The values keep both of its
+  // edges at least 0.1 ns from every clk and hclk edge.
+  real reset_offsets[4] = '{0.9, 2.6, 4.2, 6.0};
+
+  // STATUS reads, each kept with the edge that took its address phase. A
+  // read counts as one in the reset when that edge comes after rst_n falls,
+  // not the edge that samples its data, since a registered read still shows
+  // the value from before its address edge.
+  realtime first_hclk_edge = -1;
+  logic status_taken = 0;
+  realtime status_address_edge;
+  realtime read_address[$];
+  logic read_pending[$];
+
+  always @(posedge hclk) begin
+    if (first_hclk_edge < 0)
+      first_hclk_edge = $realtime;
+    if (status_taken) begin
+      read_address.push_back(status_address_edge);
+      read_pending.push_back(hrdata[0]);
+    end
+    status_taken = hsel && htrans[1] && !hwrite && haddr == 12'(4 * WORD_STATUS);
+    status_address_edge = $realtime;
+  end
+
+  task automatic start_reads();
+    @(posedge hclk);
+    hsel <= #1 1;
+    htrans <= #1 2'b10;
+    hwrite <= #1 0;
+    haddr <= #1 12'(4 * WORD_STATUS);
+  endtask
+
+  task automatic stop_reads();
+    @(posedge hclk);
+    hsel <= #1 0;
+    htrans <= #1 2'b00;
+    @(posedge hclk);
+  endtask
+
+  // PENDING's fall as the edge before the first transfer that reads 0. This
+  // is exact for a registered read and one hclk cycle early for one that
+  // shows the value after its address edge.
+  function automatic realtime first_zero_after(realtime start);
+    foreach (read_pending[i])
+      if (read_address[i] >= start && read_pending[i] === 1'b0)
+        return read_address[i] - HCLK_PERIOD;
+    return -1;
+  endfunction
+
+  // Both domains from reset, ENABLE = 1 committed and copied at a frame
+  // start. Each run starts on every seventh hclk edge (20 clk cycles), so the
+  // shift alone sets the copy's phase against hclk and a run matches its
+  // reference up to the reset.
+  realtime copy_edge;
+
+  task automatic sweep_start(int shift);
+    rst_n <= #1 0;
+    hresetn <= #1 0;
+    do @(posedge hclk);
+    while (int'(($realtime - first_hclk_edge) / HCLK_PERIOD) % 7 != 0);
+    repeat (10) @(posedge hclk);
+    rst_n <= #1 1;
+    hresetn <= #1 1;
+    repeat (4) @(posedge hclk);
+
+    ahb_write(WORD_CTRL, 32'd1);
+    ahb_write(WORD_COMMIT, 32'd1);
+    read_address.delete();
+    read_pending.delete();
+    start_reads();
+    repeat (4) @(posedge hclk);
+
+    repeat (shift) @(posedge clk);
+    frame_start();
+    copy_edge = frame_edge;
+  endtask
+
+  int sweep_failures = 0;
+  int sweep_cases = 0;
+  int kept = 0;
+  int latest_kept = -1;
+  int earliest_completed = SWEEP_CYCLES + 1;
+  realtime slowest_fall_after_reset = 0;
+  realtime fall_without_reset[20];
+
+  task automatic sweep_report(string name, string message);
+    $display("%s: %s", name, message);
+    sweep_failures++;
+  endtask
+
+  // the fall without a reset, for each shift
+  task automatic sweep_reference(int shift);
+    realtime fall;
+    sweep_start(shift);
+    repeat (14) @(posedge hclk);
+    stop_reads();
+    fall = first_zero_after(copy_edge);
+    fall_without_reset[shift] = fall - copy_edge;
+    if (fall < 0 || fall - copy_edge > 9 * HCLK_PERIOD)
+      sweep_report($sformatf("reset sweep, shift %0d", shift),
+                   $sformatf("without a reset PENDING does not read 0 within %.1f ns of the copy's edge",
+                             9 * HCLK_PERIOD));
+  endtask
+
+  task automatic sweep_case(int cycles, int shift, int offset_index);
+    realtime reset_fall;
+    realtime frame_after;
+    realtime fall_after;
+    realtime held_at = -1;
+    realtime zero_at = -1;
+    logic copied;
+    logic enable_before;
+    logic enable_after;
+    bit dropped = 0;
+    bit rose = 0;
+    string name;
+
+    // the copy, and the reset the given cycles after its edge
+    sweep_start(shift);
+    fork
+      begin
+        #(copy_edge + cycles * CLK_PERIOD + reset_offsets[offset_index] - $realtime);
+        rst_n = 0;
+        reset_fall = $realtime;
+        #(RESET_LENGTH);
+        rst_n = 1;
+      end
+      begin
+        @(posedge clk);
+        #1 copied = dut.u_cfg_sync.enable;
+      end
+    join
+
+    // a frame start well after the reset, and PENDING's fall after it
+    repeat (30) @(posedge clk);
+    enable_before = dut.u_cfg_sync.enable;
+    frame_start();
+    frame_after = frame_edge;
+    repeat (3) @(posedge clk);
+    enable_after = dut.u_cfg_sync.enable;
+    repeat (12) @(posedge hclk);
+    stop_reads();
+
+    name = $sformatf("reset %0d cycles, shift %0d: rst_n down %.1f ns after the copy's edge",
+                     cycles, shift, reset_fall - copy_edge);
+    sweep_cases++;
+    if (!copied) begin
+      sweep_report(name, "ENABLE is 0 after the frame start that copies the set");
+      return;
+    end
+
+    // Times below are of the edges that took the reads, after the copy's edge.
+    foreach (read_pending[i]) begin
+      realtime taken = read_address[i];
+      if ($isunknown(read_pending[i])) begin
+        sweep_report(name, $sformatf("STATUS taken at %.1f ns reads PENDING as X", taken - copy_edge));
+        return;
+      end
+      if (read_pending[i] && zero_at >= 0 && !rose) begin
+        sweep_report(name, $sformatf("PENDING reads 0 at %.1f ns and 1 at %.1f ns with no new COMMIT",
+                                     zero_at - copy_edge, taken - copy_edge));
+        rose = 1;
+      end
+      if (!read_pending[i] && zero_at < 0)
+        zero_at = taken;
+      if (taken > reset_fall && taken < frame_after) begin
+        if (read_pending[i] && held_at < 0)
+          held_at = taken;
+        if (!read_pending[i] && held_at >= 0 && !dropped) begin
+          sweep_report(name, $sformatf("PENDING reads 1 at %.1f ns and 0 at %.1f ns with no frame start",
+                                       held_at - copy_edge, taken - copy_edge));
+          dropped = 1;
+        end
+      end
+    end
+
+    if (enable_before)
+      sweep_report(name, "ENABLE is 1 before the frame start after the reset");
+
+    // Without a reset PENDING would have fallen later, so this reset came
+    // while it was 1. We allow 1 ns for the setup window of the fall's edge.
+    if (held_at < 0 && reset_fall - copy_edge < fall_without_reset[shift] - 1.0)
+      sweep_report(name, $sformatf("PENDING reads 0 after the reset, but without a reset it falls at %.1f ns",
+                                   fall_without_reset[shift]));
+    if (held_at < 0) begin
+      if (cycles < earliest_completed)
+        earliest_completed = cycles;
+      return;
+    end
+
+    // PENDING read 1 in or after the reset, so the commit is kept
+    kept++;
+    if (cycles > latest_kept)
+      latest_kept = cycles;
+    if (!enable_after)
+      sweep_report(name, $sformatf("PENDING reads 1 at %.1f ns, but the frame start after the reset applied nothing",
+                                   held_at - copy_edge));
+    if (first_zero_after(frame_after) < 0) begin
+      sweep_report(name, "PENDING still reads 1 after the frame start after the reset");
+      return;
+    end
+    fall_after = first_zero_after(frame_after) - frame_after;
+    if (fall_after > 9 * HCLK_PERIOD)
+      sweep_report(name, $sformatf("PENDING falls %.1f ns after the frame start after the reset", fall_after));
+    if (fall_after > slowest_fall_after_reset)
+      slowest_fall_after_reset = fall_after;
+  endtask
+
+  task automatic reset_sweep();
+    for (int shift = 0; shift < 20; shift++) begin
+      sweep_reference(shift);
+      for (int cycles = 0; cycles <= SWEEP_CYCLES; cycles++)
+        foreach (reset_offsets[offset_index])
+          sweep_case(cycles, shift, offset_index);
+    end
+    if (sweep_failures == 0)
+      $display("COMMIT_HOLD PASS: reset sweep, %0d cases, resets 0 to %0d clk cycles after the copy at 20 shifts and 4 offsets; %0d kept the commit (resets up to %0d cycles after the copy), the others came after PENDING fell (from %0d cycles); PENDING down %.1f ns after the next frame start at worst",
+               sweep_cases, SWEEP_CYCLES, kept, latest_kept, earliest_completed, slowest_fall_after_reset);
+    else
+      $error("COMMIT_HOLD FAIL: reset sweep, %0d failures in %0d cases", sweep_failures, sweep_cases);
+  endtask
+
   initial begin
     for (int shift = 0; shift < 20; shift++) begin
       fall_case(shift);
@@ -214,6 +447,7 @@ module commit_hold_tb;
                cases, slowest_fall);
     else
       $error("COMMIT_HOLD FAIL: %0d failures in %0d cases", failures, cases);
+    reset_sweep();
     $finish;
   end
 

@@ -5,6 +5,7 @@ set -u
 work=${1:?usage: run.sh WORK_DIR}
 here=$(dirname "$0")
 mkdir -p "$work"
+log=$work/commit_hold.log
 
 fail() {
     echo "COMMIT_HOLD FAIL: $1"
@@ -14,8 +15,17 @@ fail() {
 [ -n "${SIMULATE:-}" ] && [ -n "${MODELS:-}" ] || fail "SIMULATE or MODELS is not set"
 [ -n "${RTL_FILES:-}" ] || fail "RTL_FILES is not set"
 
-timeout 600 $SIMULATE $MODELS $RTL_FILES "$here/commit_hold_tb.sv" > "$work/commit_hold.log" 2>&1
+rm -f "$log"
+timeout 600 $SIMULATE $MODELS $RTL_FILES "$here/commit_hold_tb.sv" > "$log" 2>&1
 status=$?
-grep -E '^(distance|shift|COMMIT_HOLD)' "$work/commit_hold.log" | tail -n 12
-[ $status -eq 0 ] || fail "the simulation ended with $status, log in $work/commit_hold.log"
-[ "$(grep -c '^COMMIT_HOLD PASS' "$work/commit_hold.log")" -eq 1 ] || fail "no PASS line, log in $work/commit_hold.log"
+[ -f "$log" ] || fail "the simulation left no log in $work"
+
+# failures first, at most twelve, then each part's verdict
+failures=$(grep -cE '^(distance|shift|reset) ' "$log")
+grep -E '^(distance|shift|reset) ' "$log" | head -n 12
+[ "$failures" -le 12 ] || echo "... $((failures - 12)) more in $log"
+grep -E 'COMMIT_HOLD (PASS|FAIL)' "$log"
+
+[ $status -eq 0 ] || fail "the simulation ended with $status, log in $log"
+[ "$(grep -cE '^COMMIT_HOLD PASS: [0-9]+ cases' "$log")" -eq 1 ] || fail "no PASS line of the directed cases, log in $log"
+[ "$(grep -c '^COMMIT_HOLD PASS: reset sweep' "$log")" -eq 1 ] || fail "no PASS line of the reset sweep, log in $log"
