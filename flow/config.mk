@@ -125,6 +125,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # repair on the routed design
 export ROUTED_SETUP_MARGIN = 0.35
 export ROUTED_HOLD_MARGIN = 0.03
+# Delay cells on paths under this setup slack are taken a size down while their hold paths keep the
+# margin (flow/hold_trim.tcl).
+export TRIM_SETUP_TARGET = 0.10
+export TRIM_HOLD_MARGIN = 0.10
 
 # fill
 export FILL_CONFIG = $(PLATFORM_DIR)/fill.json

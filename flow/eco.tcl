@@ -76,6 +76,7 @@ repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::e
     -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+source [file join $::flow_dir hold_trim.tcl]
 
 lassign [layout_state $block] cells_after wires_after
 set after [worst_slacks]
@@ -181,8 +182,12 @@ puts $report [format "%-22s %d" "cells resized" $resized]
 puts $report [format "%-22s %d" "cells moved" $moved]
 puts $report [format "%-22s %d before, %d after" "fillers" $fillers_before $fillers_after]
 puts $report [format "%-22s %d" "nets rerouted" $rerouted]
+puts $report [format "%-22s %d" "delay cells taken down" [llength $trimmed]]
 puts $report [format "%-22s %d" "router violations" $violations]
 puts $report [format "%-22s %d" "antenna violations" $antenna_violations]
+foreach change $trimmed {
+    puts $report "  $change"
+}
 close $report
 
 if {$violations + $antenna_violations > 0} {
