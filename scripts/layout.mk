@@ -128,9 +128,10 @@ OPEN_STA ?= sta -no_splash -exit
 RESET_OUTPUTS_LAYOUT ?= $(PNR_DIR)/6_final
 RESET_OUTPUTS_DIR ?= $(BUILD_DIR)/laychk
 RESET_OUTPUTS = FINAL_NETLIST=$(RESET_OUTPUTS_LAYOUT).v RESET_SYNC_FLOPS='u_reset_sync.in_reset*' \
+    REQUEST_FLOPS='u_ahb_regs.commit_req*' \
     $(OPEN_STA) $(CURDIR)/scripts/layout_checks/reset_outputs.tcl
 
-.PHONY: reset_outputs reset_outputs_bad_input
+.PHONY: reset_outputs reset_outputs_bad_input reset_outputs_bad_request
 reset_outputs: LAYCHK_DIR = $(RESET_OUTPUTS_DIR)
 reset_outputs:
 	$(call run_check,reset_outputs_slow,CORNER=slow CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
@@ -151,3 +152,18 @@ reset_outputs_bad_input: release_3.0
 	    && grep -q 'miss their budget' $(LAYCHK_DIR)/reset_outputs_bad_input/reset_outputs_slow.rpt \
 	    || { echo "reset_outputs_bad_input: FAIL, the check stopped for another reason"; exit 1; }
 	@echo "reset_outputs_bad_input: PASS, the check failed release 3.0 on its slack"
+
+# The request's part must fail on release 3.1, whose register file sampled rst_n through two flops.
+reset_outputs_bad_request: release_3.1
+	@mkdir -p $(LAYCHK_DIR)
+	@if $(MAKE) --no-print-directory reset_outputs RESET_OUTPUTS_LAYOUT=$(RELEASES_DIR)/3.1/build/pnr/6_final \
+	        RESET_OUTPUTS_DIR=$(LAYCHK_DIR)/reset_outputs_bad_request > $(LAYCHK_DIR)/reset_outputs_bad_request.log 2>&1; then \
+	    cat $(LAYCHK_DIR)/reset_outputs_bad_request.log; \
+	    echo "reset_outputs_bad_request: FAIL, the check passed release 3.1"; exit 1; \
+	fi
+	@cat $(LAYCHK_DIR)/reset_outputs_bad_request/reset_outputs_slow.rpt
+	@grep -q '^reset_outputs slow: FAIL$$' $(LAYCHK_DIR)/reset_outputs_bad_request/reset_outputs_slow.rpt \
+	    && grep -q '^FAIL  no timed path from rst_n to the commit request' \
+	        $(LAYCHK_DIR)/reset_outputs_bad_request/reset_outputs_slow.rpt \
+	    || { echo "reset_outputs_bad_request: FAIL, the check stopped for another reason"; exit 1; }
+	@echo "reset_outputs_bad_request: PASS, the check failed release 3.1 on the request's path"

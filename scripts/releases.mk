@@ -34,10 +34,16 @@ RELEASE_3.0_TARGET := gds
 RELEASE_3.0_DEF := build/pnr/6_final.def
 RELEASE_3.0_MD5 := 8ee2bf09411ffb64ec23791328346a21
 
+# Release 3.1, with the commit and reset-edge repairs. Its register file sampled rst_n through two flops.
+RELEASE_3.1_COMMIT := 302e720cfa55826ee6febee253332f778c7113ed
+RELEASE_3.1_TARGET := gds
+RELEASE_3.1_DEF := build/pnr/6_final.def
+RELEASE_3.1_MD5 := fce66a4509dfdb695539a52e965625a3
+
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" PDK_ROOT="$$PDK_ROOT" \
     FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE"
 
-.PHONY: release_1.0 release_1.1 release_2.0 release_2.1 release_2.2 release_3.0
+.PHONY: release_1.0 release_1.1 release_2.0 release_2.1 release_2.2 release_3.0 release_3.1
 
 # Each final DEF must have the md5 of its sign-off run. A release without a stated md5 only prints it.
 define release_md5_check
@@ -73,6 +79,7 @@ $(eval $(call release_rule,2.0))
 $(eval $(call release_rule,2.1))
 $(eval $(call release_rule,2.2))
 $(eval $(call release_rule,3.0))
+$(eval $(call release_rule,3.1))
 
 # Release 2.1 keeps release 2.0's pins (which are release 1.1's): the committed table must be the one
 # that release 2.0's final DEF gives.

@@ -2,7 +2,8 @@
 #
 # The timer leaves the clear and preset arcs of the flops untimed unless told, so the paths on which
 # the outputs fall at the reset edge are timed here with them turned on. Every path from the reset
-# synchronizer to an output port is held to the port's output delay.
+# synchronizer to an output port is held to the port's output delay, and the path from rst_n to the
+# commit request to its bound.
 
 set corner $::env(CORNER)
 set report [open $::env(CHECK_REPORT) w]
@@ -136,9 +137,42 @@ if {$worst_all ne ""} {
     say [sta::redirect_string_end]
 }
 
+# commit request
+# rst_n stops the release of the commit request through the clears of the register file's reset
+# synchronizer, and the constraints bound that path to one clk period. The path runs through clear
+# arcs, so only this check times it.
+set request {}
+foreach flop [get_cells -quiet $::env(REQUEST_FLOPS)] {
+    foreach pin [get_pins -of_objects $flop] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend request $pin
+        }
+    }
+}
+if {[llength $request] != 1} {
+    fail "[llength $request] data pins on flops matching $::env(REQUEST_FLOPS), not the request's one"
+}
+set request_paths [find_timing_paths -from [get_ports rst_n] -to $request -path_delay max]
+say ""
+if {[llength $request_paths] == 0} {
+    say "FAIL  no timed path from rst_n to the commit request ([get_full_name $request])"
+    incr failures
+} else {
+    set slack [get_property [lindex $request_paths 0] slack]
+    if {![string is double -strict $slack]} {
+        fail "the path from rst_n to the commit request has no slack figure ($slack)"
+    }
+    set arrival [get_property [lindex [get_property [lindex $request_paths 0] points] end] arrival]
+    say [format "rst_n to the commit request: arrival %.3f ns, slack %.3f ns" $arrival $slack]
+    if {$slack < 0.0} {
+        say "FAIL  the path from rst_n to the commit request misses its bound"
+        incr failures
+    }
+}
+
 say ""
 if {$failures > 0} {
-    say "$failures ports miss their budget or have no reset path"
+    say "$failures ports or paths miss their budget or have no reset path"
     say "reset_outputs $corner: FAIL"
     exit 1
 }
