@@ -479,15 +479,20 @@ work began. Each finding has a fix and a test or run.
        register file dropped the request on the acknowledge alone, and nothing
        asked for the set again.
      - high
-     - The register file samples ``rst_n`` on ``hclk``, keeps the request up
-       for five edges of the synchronized acknowledge, ignores the acknowledge
-       that a reset clears, and raises the request again while the reset is
-       seen. ``PENDING`` falls with the request.
+     - ``rst_n`` clears a reset synchronizer in the register file at once, so
+       the request is not released once ``rst_n`` has fallen. The request
+       stays up for five edges of the synchronized acknowledge, the
+       acknowledge that a reset clears is ignored, and the request is raised
+       again while the reset is seen. ``PENDING`` is the request or the queue
+       of a ``COMMIT`` that waits for the last acknowledge to fall.
      - ``+test=resets`` (a commit taken up to 8 ``clk`` cycles before
        ``rst_n`` falls must land at the first frame start after the reset),
-       which fails on the old register file, and ``make commit_hold``
-       (resets 1 to 11 cycles after the copy, and ``PENDING`` down within 8
-       ``hclk`` cycles).
+       which fails on release 3.0's register file, and ``make commit_hold``:
+       resets 1 to 11 cycles after the copy, then a reset at every ``clk``
+       cycle up to 27 after it with ``STATUS`` read through it, and
+       ``PENDING`` down within 8 ``hclk`` cycles. The sweep fails release
+       3.1's register file (``make commit_hold_release_3.1``), and ``make
+       reset_outputs`` times ``rst_n`` to the request through the clears.
    * - P7
      - The five outputs that fall at the reset edge do so through clear-to-Q
        arcs, which the timer leaves untimed. On the domain's reset tree they

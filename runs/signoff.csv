@@ -2,20 +2,20 @@ name,figure,value
 scaler,bench_cycles,9937
 scaler,bench_latency_cycles,10
 scaler,bench_pixels_per_cycle,4
-scaler,cell_area_um2,1.93307e+06
+scaler,cell_area_um2,1.9239e+06
 scaler,core_area_um2,4.26259e+06
 scaler,die_area_um2,4.39123e+06
-scaler,excepted_endpoints,19168
+scaler,excepted_endpoints,19170
 scaler,exceptions,14
-scaler,hold_slack_ns,0.046512
+scaler,hold_slack_ns,0.031874
 scaler,max_delays_ns,7
 scaler,period_ns,7
-scaler,power_mw,99.3152
-scaler,setup_slack_ns,0.023894
-scaler,synth_cells,93647
+scaler,power_mw,99.1001
+scaler,setup_slack_ns,0.107257
+scaler,synth_cells,93179
 scaler,throughput_mpixel_s,571.429
-scaler,timed_endpoints,75498
-scaler,wire_length_um,7.62774e+06
+scaler,timed_endpoints,75496
+scaler,wire_length_um,7.22571e+06
 scaler_eco,bench_cycles,9913
 scaler_eco,bench_latency_cycles,10
 scaler_eco,bench_pixels_per_cycle,4
