@@ -39,3 +39,11 @@ grt_spef:
 	GRT_STAGE=$(GRT_STAGE) GRT_SPEF=$(SPEED_DIR)/$(GRT_STAGE).spef $(PNR) scripts/timing/grt_spef.tcl \
 	    > $(SPEED_DIR)/grt_spef.log 2>&1 || { tail -n 20 $(SPEED_DIR)/grt_spef.log; exit 1; }
 	@ls $(SPEED_DIR)/$(GRT_STAGE)_slow.spef
+
+# Worst setup slack of each port group on the final layout, at the slow corner with its own extraction
+.PHONY: port_groups
+port_groups:
+	@mkdir -p $(SPEED_DIR)
+	FINAL_NETLIST=$(PNR_DIR)/6_final.v CORNER_SPEF=$(PNR_DIR)/6_final_slow.spef CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    $(OPEN_STA) $(CURDIR)/scripts/timing/port_groups.tcl > $(SPEED_DIR)/port_groups.log 2>&1; status=$$?; \
+	    grep -A 20 '^group' $(SPEED_DIR)/port_groups.log; exit $$status
