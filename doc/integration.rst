@@ -4,6 +4,48 @@ Integration notes
 These notes are for the chip team that places the scaler next to the GRAM
 array, the DSI receiver, the timing controller and the source drivers.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with one repair, laid out anew. A commit that
+``rst_n`` met in the last two ``hclk`` cycles before ``PENDING`` fell could
+still be lost. The outline, the pins and their order, the register map, the
+clocks, the port budgets and the latency are release 3.1's.
+
+For the chip:
+
+* Every view changes; take them from ``make handoff``.
+* ``rst_n`` clears a reset synchronizer in the register file at once and is
+  released through its two ``hclk`` flops. A commit that is pending when
+  ``rst_n`` falls lands at the first frame start after the reset, with
+  ``PENDING`` 1 until then. Where ``rst_n`` falls within the setup time of the
+  ``hclk`` edge at which ``PENDING`` would fall, ``PENDING`` tells whether the
+  set will be applied after the reset.
+* ``rst_n``'s wire keeps its bound of one ``clk`` period, now to the register
+  file's synchronizer as well. Its minimum length stays 4 ``clk`` cycles.
+* The five outputs that fall at the reset edge meet their port budgets at both
+  corners (``make reset_outputs``): at the slow corner with +0.341 ns on the
+  GRAM enables, +0.060 ns on the source-driver flags and +0.828 ns on
+  ``host_ready``.
+* Power on the sign-off workload is 99.1 mW at 7.0 ns. The layout has 631
+  hold cells.
+
+=========================== ========== ========== ==========================================
+port group                  inside     slack      worst path
+                            block, ns  ns
+=========================== ========== ========== ==========================================
+``gram_rd_data`` in         1.8        +0.108     ``gram_rd_data[12]``
+GRAM outputs                1.8        +0.353     ``gram_rd_addr[16]``
+``tcon_*`` in               3.4        +0.832     ``tcon_line_start``
+``sd_*`` out                3.4        +0.945     ``sd_data[58]``
+host stream in              3.8        +1.118     ``host_valid``
+``host_ready`` out          3.8        over 2     ``host_ready``
+AHB in and out (``hclk``)   11.0       over 8
+=========================== ========== ========== ==========================================
+
+The slacks are the slow corner's on release 3.2's final layout with its own
+extraction (run T8, ``make port_groups``).
+
 Release 3.1
 -----------
 
@@ -389,9 +431,9 @@ Clocks and resets
 commit request, the acknowledge, two status bits and the staged register set
 (from release 1.1 with ``BLANK``), which the ``clk`` domain copies only while
 the synchronized request holds it still. ``rst_n`` is synchronized inside the
-block and needs at least 4 ``clk`` cycles with ``clk`` running. The register
-file also samples it on ``hclk``, so that a commit that a reset undoes is made
-again, and at the rated clocks 4 ``clk`` cycles span an ``hclk`` edge.
+block and needs at least 4 ``clk`` cycles with ``clk`` running. It also clears
+a reset synchronizer in the register file at once, so that a commit that a
+reset undoes is made again.
 
 ``host_ready``, ``gram_rd_en``, ``gram_wr_en``, ``sd_valid`` and ``sd_line``
 fall at the edge at which the ``clk`` domain enters reset, through their
