@@ -96,7 +96,7 @@ figure                             3.1 (T6)   T7         T8
 setup at slow, final stage (ns)    +0.024     -0.081     +0.108
 hold, final stage (ns)             +0.047     +0.030     +0.030
 hold cells                         1,410      631        631
-skew at the flops, slow (ns)       0.170      --         0.160
+skew at the flops, slow (ns)       0.170      --         0.150
 ``sd_*`` flags at the reset edge   +0.412     --         +0.060
 ================================== ========== ========== ==========
 
@@ -106,3 +106,36 @@ release 2.1, where release 3.1 had 1,410. The ``sd_valid`` and ``sd_line``
 flops lie further from their pins than in release 3.1, so their reset-edge
 slack at the slow corner fell from +0.412 to +0.060 ns. It still meets the
 port budget.
+
+The skew row is ``make clock_skew``'s worst at the slow corner (run R11 for
+3.1, R12 for T8), and the reset-edge row is ``make reset_outputs``'s.
+
+Sign-off
+--------
+
+Run R12, ``make signoff`` from a clean checkout of commit b18e0f2, took 117
+minutes. It rebuilt T8's layout byte for byte (final DEF md5
+``fda5dabfef24e3d577e1a09adb8b67a1``), rebuilt releases 2.0 and 2.2 with
+their recorded md5s, and ended in SIGNOFF PASS with ``--release``: 31 checks
+passed, and lock, rebuilt and levels were not applicable (runs/signoff_r12.txt).
+The lock check had no lock folder beside that checkout to compare, so run S8
+ran it in the main tree, where it passed. Every own check passed::
+
+    COMMIT_HOLD PASS: reset sweep, 2240 cases, resets 0 to 27 clk cycles after the copy at 20 shifts and 4 offsets; 1569 kept the commit (resets up to 20 cycles after the copy), the others came after PENDING fell (from 18 cycles); PENDING down 146.8 ns after the next frame start at worst
+    rst_n to the commit request: arrival 3.740 ns, slack 2.938 ns
+    reset_outputs slow: PASS
+    reset_outputs fast: PASS
+
+Sign-off read setup +0.107 ns, hold +0.032 ns, clock skew 0.146 ns, port
+registers within 0.088 ns, 99.1 mW and IR drop 0.29% on VDD. Local CI
+(``bash .ci/run`` with an empty ``HOME``) passed on a clean clone of
+b18e0f2 in 20 minutes.
+
+Not checked
+-----------
+
+The queued ``COMMIT`` (one written while the previous acknowledge is still
+high) followed by a reset is reached by neither the testbench nor the sweep.
+The fall of ``rst_n`` inside the setup window of the release edge is not
+simulated, since the sweep runs on zero-delay RTL; the RTL takes that
+decision in one flop, which ``PENDING`` shows.

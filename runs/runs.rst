@@ -75,6 +75,14 @@ B0   15:58 release 3.0 layout (8a655fd)   reset check   --       --     --     -
 R10  15:55 commit 02a8e07, clean checkout stopped       +0.024   0      0.047  --       0   2.83        reset_repair
 S6   16:32 T6 layout, --record            sign-off part +0.024   0      0.047  --       --  2.83        reset_repair
 R11  16:40 commit 302e720, clean checkout sign-off      +0.024   0      0.047  --       0   2.83        reset_repair
+T7   20:05 working tree on 63e6281        GDS           -0.081   -0.341 0.030  --       0   2.83        commit_repair
+B1   20:06 release 3.1 rebuilt (302e720)  GDS, checks   +0.024   0      0.047  --       --  2.83        commit_repair
+T8   20:23 T7 with the delay-cell trim    GDS, timing   +0.107   0      0.032  --       0   2.82        commit_repair
+S7b  20:26 T8 layout, timing group        sign-off part +0.107   0      0.032  --       --  2.82        commit_repair
+M1   20:31 working tree, coverage mutants sign-off part --       --     --     --       --  --          commit_repair
+S7   20:34 T8 layout, --record            sign-off part +0.107   0      0.032  --       --  2.82        commit_repair
+R12  20:42 commit b18e0f2, clean checkout sign-off      +0.107   0      0.032  --       0   2.82        commit_repair
+S8   22:41 main tree, lock alone          sign-off part --       --     --     --       --  --          commit_repair
 ==== ===== ============================== ============= ======== ====== ====== ======== === =========== ===========
 
 L4 and B1 measured the lane stage spread (4.28 and 0.87 ns), and P1's
@@ -161,3 +169,15 @@ repair could not meet, and it changed nothing. R10 was ``make signoff`` of
 release 3.1 and was stopped after 22 checks had passed, because the record of
 figures still held release 3.0's and its record check would have failed. S6
 renewed the record on T6's layout, and R11 was ``make signoff`` again.
+
+T7 and T8 lay out release 3.2's commit repair; T7's setup, TNS and hold are
+the final stage's, with the flow's extraction. B1 rebuilt release 3.1 with
+``make release_3.1`` (final DEF md5 as in R11) and ran ``make
+reset_outputs_bad_request`` and ``make commit_hold_release_3.1`` on it. S7b
+ran ``signoff run --only
+slack,clocks,electrical,exceptions,constrained,crossings,size,placement,sdc``
+on T8's layout, and M1 coverage and mutants on the new RTL. S7 renewed the
+record on T8's layout; its goals check failed only because it left out the
+clocks check that measures the skew. R12 was ``make signoff`` of release 3.2,
+from a checkout with no lock folder beside it, and S8 ran the lock check in
+the main tree.
